@@ -1,0 +1,691 @@
+Sawfly-BP specification
+=======================
+
+Sawfly-BP is the backprojection block of a CT reconstruction accelerator. It
+accumulates distance-driven backprojections of rebinned parallel-beam views into
+a voxel image that streams through it. Eight view engines each hold one filtered
+detector row of 1,024 channels and compute that view's contribution to four
+adjacent voxels per cycle. The top forms the running integral of every incoming
+row and loads it into one engine, adds the eight contributions to the incoming
+partial sums and returns the sums. A 1,024-bit bus from the neighbouring forward
+projector crosses the block with two register stages.
+
+The block is closed on ASAP7 at 714 ps (1.4 GHz) at the SS corner (0.63 V,
+100 C), with hold met at FF. Ports, registers and the behaviour seen at them are
+given in the interface manual (Sawfly-BP interface). This document gives the
+arithmetic, the pass rules, the microarchitecture with its exact cycle timing,
+the clocks and resets, and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed as
+     - estimate
+   * - view engine
+     - ``bp_engine``
+     - hardened partition, one abstract, instances ``u_engine_0`` to ``u_engine_7``
+     - 34,000 cells, 16 SRAM macros
+   * - top
+     - ``sawfly_bp``
+     - top level
+     - 30,000 cells of its own
+
+Engine ``k`` sits in row ``k / 4`` (row 0 north) and column ``k % 4``
+(column 0 west). All eight instances are placed R0.
+
+The sizing parameter is ``LANES``, the lanes per engine. The design is built
+with ``LANES = 4``. The accepted range is 2 to 4. Two lanes would need a 2:1
+pack into the four-voxel beat and would retire about 15.9 updates per cycle,
+under the throughput goal. Three lanes would need a gearbox. Neither is built.
+
+Arithmetic
+----------
+
+Samples and the running integral
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A detector row holds 1,024 signed 16-bit samples ``s[c]``. The top forms the
+running integral modulo 2^32::
+
+   I[0]   = 0
+   I[c+1] = I[c] + sext(s[c])   mod 2^32,   c = 0 .. 1023
+
+Modular arithmetic keeps every difference ``I[a] - I[b]`` exact for any span.
+
+Boundaries
+~~~~~~~~~~
+
+Positions on the detector are in channels, as 32-bit two's complement numbers
+with 12 fraction bits (1 channel = 4096). Voxel ``x`` of row ``y`` of a pass
+(``x = 0 .. W-1``, ``y = 0 .. H-1``) lies between boundaries ``x`` and ``x+1``::
+
+   b(y, j) = ROW_START + y * ROW_STEP + j * VOX_STEP   mod 2^32,   j = 0 .. W
+
+Every term is a register of the view (see the interface manual). All sums wrap
+modulo 2^32. The host keeps the boundaries within the range it means. An
+engine forms them by addition only: ``ROW_STEP`` once per row and
+``4 * VOX_STEP`` once per group.
+
+Interpolated integral
+~~~~~~~~~~~~~~~~~~~~~
+
+For a boundary ``b`` read as a signed 32-bit number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - word read
+     - ``F(b)``
+   * - ``b < 0``
+     - bank 0, address 0, low word
+     - ``I[0] = 0``
+   * - ``0 <= b < 1024 * 4096``
+     - bank ``c mod 4``, address ``c / 4``, with ``c = b[21:12]``
+     - ``I[c] + ((d * f) >>> 12)``
+   * - ``b >= 1024 * 4096``
+     - bank 3, address 255, high word
+     - ``I[1024]``
+
+with ``f = b[11:0]`` (unsigned) and ``d`` the low 17 bits of
+``I[c+1] - I[c]`` read as a signed number. ``d`` equals the sample ``s[c]``.
+The product ``d * f`` is exact (29 bits signed). ``>>>`` is an arithmetic shift,
+so the fraction rounds toward minus infinity. The result is sign-extended and
+added modulo 2^32. At the two clamps the fraction is taken as zero.
+
+Difference and weight
+~~~~~~~~~~~~~~~~~~~~~
+
+For voxel ``x`` of row ``y``::
+
+   D = F(b(y, x+1)) - F(b(y, x))            mod 2^32, read as signed 32-bit
+   C = ((D * WEIGHT) >>> 12)[31:0]
+
+``WEIGHT`` is a signed 16-bit number with 12 fraction bits. The product is
+exact (48 bits signed) and ``C`` is its arithmetic shift, truncated to 32 bits.
+For a negative ``VOX_STEP`` the difference is the negated footprint integral,
+so the weight carries the sign of the step.
+
+Result
+~~~~~~
+
+The result for a voxel is the incoming partial sum plus the contributions ``C``
+of the engines enabled for the pass, modulo 2^32. A disabled engine contributes
+zero.
+
+Data flow
+---------
+
+Rows
+~~~~
+
+A detector row arrives as 64 beats on ``s_sino``. Channel ``16 n + j`` is in
+bits ``16 j + 15`` to ``16 j`` of beat ``n``. ``s_sino_tdest`` on the first
+beat selects the engine. The ingest sends four words per cycle, one per bank,
+for channels ``4 a`` to ``4 a + 3`` at address ``a``. A beat therefore takes
+four cycles, a row 256 cycles and eight rows 2,048 cycles.
+
+Each engine holds two halves of row memory. One half (active) serves the
+current pass. The other half (idle) takes the next row. A row is accepted only
+while its engine's idle half is free. Otherwise the stream waits at the row's
+first beat, with the engine's bit set in ``STATUS.SINO_WAIT``.
+
+Views and sets
+~~~~~~~~~~~~~~
+
+A pass is one traversal of the image, ``W x H`` voxels in raster order, with
+``W`` a multiple of 4 from 4 to 1,024 and ``H`` from 1 to 1,024. It combines up
+to eight views, one per engine. A set is the image size and, for each engine,
+the view's geometry, weight and enable. The host writes a set into the
+registers and commits it. The committed set travels to every engine and to the
+pop controller. Each of these holds a current set and a next set.
+
+Pass rules
+~~~~~~~~~~
+
+The rules below let every engine change passes on its own, with no global
+start.
+
+1. An engine takes its next set into current once it has issued the last read
+   of its current pass (or has no current pass), and either the next set is
+   disabled or its idle half holds a loaded row.
+2. Taking an enabled set swaps the halves. The loaded half becomes active and
+   the old active half becomes idle and free for the next row. The ingest sees
+   that half as free only after this swap.
+3. Taking a disabled set swaps nothing and needs no row. The engine neither
+   reads nor steps for that pass, pushes no words, and can take its following
+   set at once.
+4. The pop controller takes its next set once it has popped the last group of
+   its current pass (or has none).
+5. The core accepts a new commit only when all eight engines and the pop
+   controller have taken the previous set. A set is therefore never overwritten
+   while any unit still needs it.
+6. Every engine's half select, geometry and weight change only between passes.
+   The weight travels down the lane pipeline with each group, so the last
+   groups of a pass keep their own weight after the engine has taken the next
+   set.
+
+The host must send, for each engine enabled in a set, exactly one row, in the
+order of the sets. An engine disabled in a set takes no row for it. A row sent
+for an engine whose idle half is already loaded waits, and holds every row
+behind it, until that engine takes its next set.
+
+Engine
+------
+
+Row memory
+~~~~~~~~~~
+
+Each half has four banks interleaved by channel. Bank ``b`` holds channel ``c``
+(with ``c mod 4 = b``) at address ``c / 4``, as the word ``{I[c+1], I[c]}``.
+The low word sits in one 256x32 macro and the high word in a second one with
+the same address and enables, so one 64-bit word is one access. Two halves of
+four banks of two macros give sixteen ``fakeram7_256x32`` macros per engine,
+each behind the wrapper ``bp_sram_256x32``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - half
+     - bank
+     - word
+   * - ``u_sram_a<b>_lo``, ``u_sram_a<b>_hi``
+     - A
+     - ``b`` = 0 to 3
+     - ``I[c]``, ``I[c+1]``
+   * - ``u_sram_b<b>_lo``, ``u_sram_b<b>_hi``
+     - B
+     - ``b`` = 0 to 3
+     - ``I[c]``, ``I[c+1]``
+
+After reset half A is active and half B idle. The idle half takes row loads
+and the active half serves reads. A macro is never read and written in the same
+cycle, and the active half is never written. The wrapper gates each macro's
+clock with its chip enable.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Lane ``i`` (0 to 3) of group ``g`` works on voxel ``4 g + i``. A row of ``G =
+W / 4`` groups has ``G + 1`` lookup groups. Group ``G`` (the extra lookup) reads
+boundary ``W`` in lane 0 only. Its other lanes make no request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register at its end
+     - work
+   * - S0 step
+     - issue register
+     - boundaries ``b_i`` of the group to issue, stepped by ``4 * VOX_STEP``
+       per group and restarted from the row start per row
+   * - S1 arbitrate
+     - macro address, request tags
+     - bank, address, fraction and clamp of each lane (decoded at the S0 to S1
+       transfer), one grant per bank in lane order, shared reads for equal
+       words
+   * - S2 read and gather
+     - lane data register
+     - macro access and the 8:1 gather over half and bank, in one cycle
+   * - S3, S4 interpolate
+     - ``F`` register
+     - ``F(b)``
+   * - S5 difference
+     - ``D`` register
+     - ``D_i = F(b_{i+1}) - F(b_i)``, lane 3 against lane 0 of the next group
+   * - S6, S7 weight
+     - contribution register
+     - ``C_i``
+   * - S8
+     - output FIFO
+     - one 128-bit word per group, lane ``i`` in bits ``32 i + 31`` to ``32 i``
+
+Arbitration. In S1 each lane that still needs a read requests its bank and
+address. The owner of a bank in a cycle is its lowest requesting lane. A lane
+is granted when it owns its bank or requests the same address as the owner.
+Granted lanes are served and leave the request set. The group completes S1 in
+the cycle in which its last lanes are granted. Until then it stays in S1 and S0
+holds. A lane served before the last cycle keeps its data in a hold register.
+
+With a footprint of one channel or less, the four boundaries of a group lie
+within four consecutive channels, which are four distinct banks or shared
+words, so every group completes S1 in one cycle. A wider footprint can put two
+lanes on one bank at different addresses, and the group then takes one extra
+cycle for each further address on its busiest bank.
+
+Issue. A group moves from S0 to S1 at the end of a cycle in which S1 is empty
+or completes, and, for a word group (``g < G``), the engine's reserved count is
+below the FIFO depth. The reserved count is the number of words in S1 to S8
+and in the output FIFO. It rises when a word group enters S1 and falls when a
+pop reads the FIFO. The extra lookup group is not counted and never waits for
+it.
+
+Difference. The ``F`` values of a group wait in S5 until the next group of the
+same row reaches the ``F`` register. The extra lookup group completes the
+row's last group and yields no word. Group 0 of a row completes nothing.
+
+Pass change. After the extra lookup group of the last row moves to S1, the
+issue register is empty. In the next cycle the engine may take its next set
+(pass rule 1). Taking an enabled set loads the issue register with group 0 of
+row 0 of the new pass, so the new pass's first group moves to S1 one cycle
+later. Group tags (half, weight, last-in-row) travel with the group.
+
+Output FIFO depth
+~~~~~~~~~~~~~~~~~
+
+With every footprint at one channel or less, a word group enters S1 at the end
+of cycle ``a``, completes S1 at the end of ``a + 1`` and its word is pushed in
+cycle ``a + 10`` (the next group completes at ``a + 2``, and S2 to S8 take
+eight cycles). The report reaches the pop controller in cycle ``a + 14``, its
+credit counts from ``a + 15``, the pop reaches the engine in column ``k`` in
+cycle ``a + 20 + k``, and the FIFO read lowers the reserved count at the end of
+that cycle. Each word is therefore reserved for ``20 + k`` cycles, so the
+farthest column (``k = 3``) needs 23 reserved words to issue a group every
+cycle, and a depth of 24 to leave the issue unblocked. ``FIFO_DEPTH = 24``. At
+23 the engines in column 3 stall one cycle in 24 within a row.
+
+Top
+---
+
+Sinogram ingest (north ring)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_sino`` enters a two-beat skid buffer. The ingest takes a beat from the
+buffer and spends four cycles on it, one per load address. It takes the first
+beat of a row only when the ``s_sino_tdest`` engine's idle half is free in its
+own view. It marks the half loaded when it sends the row's last word and free
+when the engine's ``half_freed`` report arrives. The row ends after 64 beats,
+counted from its first beat. ``s_sino_tlast`` is checked against that count: a
+misplaced or missing TLAST sets ``STATUS.SINO_TLAST_ERR`` and changes nothing
+else. ``s_sino_tdest`` is read on the first beat of a row only.
+
+Configuration (west ring)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit copies the writable registers into a shadow in the APB domain and
+raises a request. The request and acknowledge form a four-phase handshake
+between ``pclk`` and ``clk`` through two-stage synchronizers. The core carries
+the shadow, never the writable registers. The shadow takes no reset and its
+clock gate opens only on a commit.
+
+The core acknowledges a request when it is out of reset and all eight engines
+and the pop controller have taken the previous set. It then copies the shadow
+into its own set register and sends the set over the configuration bus, one
+engine per cycle for engines 0 to 7. The pop controller collects the enables of
+the eight beats and the image size of the last. The core marks all nine units
+busy and clears each one when that unit reports that it has taken the set.
+
+Pop controller and reduction (east ring and channels)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pop controller keeps a credit count for each engine: reports received less
+pops sent. It pops in a cycle in which it has a current pass, every engine
+enabled in that pass has a credit, the ``s_vox`` skid buffer holds a beat and
+the output path has room. A pop goes to the engines enabled in the pass. The
+others get none, but their reports are still counted. The controller counts
+``G x H`` pops per pass, marks the last one, and then takes its next set.
+
+The engines in each row form an adder chain flowing east. The channel east of
+column ``k`` registers ``S(r, k) = S(r, k-1) + E(r, k)``, and pops reach column
+``k`` one cycle after column ``k - 1``. An engine that is not popped presents
+zero. The east ring adds the two row sums to the partial sum, which waits in a
+delay line, and writes the result into the output FIFO. ``s_vox_tlast`` is
+checked against the pass count: a mismatch sets ``STATUS.VOX_TLAST_ERR`` and
+changes nothing else. ``m_vox_tlast`` marks the last beat of each pass.
+
+Pass-through
+~~~~~~~~~~~~
+
+Stage 1 flops sit in the north ring next to each input pin and stage 2 flops in
+the south ring next to each output pin. Bit ``i`` enters and leaves at the same
+x. The stages take no reset, because the bus has no ready and a core reset must
+not drop the neighbour's beats. ``pt_out_valid`` follows ``pt_in_valid`` two
+cycles later at all times. Stage 1 data flops are not gated, because
+``pt_in_valid`` cannot reach gates spread over 500 um within the 320 ps input
+budget. Stage 2 data flops are gated by the registered stage 1 valid, so
+``pt_out_data`` holds the last valid beat while ``pt_out_valid`` is low.
+
+Cycle timing
+------------
+
+Cycle ``n`` is the core clock cycle that ends at rising edge ``n``. A register
+written at that edge shows its new value in cycle ``n + 1``. In the table the
+last column is the first cycle in which the effect is visible, for an event in
+cycle ``n``. The reference model follows this table cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from (cycle ``n``)
+     - to
+     - cycle
+   * - beat taken from ``s_sino`` (``tvalid`` and ``tready``)
+     - beat in the skid buffer
+     - ``n + 1``
+   * - ingest sends the word of address ``a``
+     - load bus root register
+     - ``n + 1``
+   * - load bus root register
+     - engine load port register (both rows)
+     - ``n + 2``
+   * - engine ``half_freed`` output
+     - ingest sees the half free
+     - ``n + 2``
+   * - core copies the shadow (acknowledge rises)
+     - configuration bus root, beat for engine ``e``
+     - ``n + 1 + e``
+   * - configuration bus root
+     - configuration port register of engine in column ``k``
+     - ``n + 2 + k``
+   * - configuration bus root, beat for engine 7
+     - pop controller's next set written
+     - ``n + 6``
+   * - engine ``took_set`` output, column ``k``
+     - core clears the engine's busy bit
+     - ``n + 2 + k``
+   * - pop controller takes a set
+     - core clears its busy bit
+     - ``n + 6``
+   * - engine ``push`` output
+     - pop controller credit counts it
+     - ``n + 5``
+   * - pop decision
+     - pop port register of engine in column ``k``
+     - ``n + 5 + k``
+   * - engine pop port register
+     - engine output word
+     - ``n + 1``
+   * - engine output word, column ``k``
+     - row sum ``S(r, k)``
+     - ``n + 1``
+   * - pop decision
+     - result written into the output FIFO
+     - ``n + 11``
+   * - output FIFO holds a word and the output register is empty or taken
+     - ``m_vox`` beat shown
+     - ``n + 1``
+   * - beat taken from ``s_vox``
+     - beat in the skid buffer
+     - ``n + 1``
+
+Inside an engine, for a group that completes S1 in cycle ``m``, the lane data
+register is written at the end of ``m + 1``, the S3 register at the end of
+``m + 2`` and ``F`` at the end of ``m + 3``. When the next group of the row
+completes S1 in cycle ``m'``, the group's ``D`` is written at the end of
+``m' + 4``, its contribution at the end of ``m' + 6``, and the FIFO and the
+``push`` output at the end of ``m' + 7``. The ``push``, ``took_set`` and
+``half_freed`` outputs are single-cycle pulses from flip-flops.
+
+The ingest loads a beat from the head of the skid buffer into its beat register
+at the end of a cycle in which it is idle or sends the last word of its current
+beat (and, for a row's first beat, sees the target's idle half free). It sends
+the beat's four words in the four following cycles, in address order.
+
+An engine whose configuration port register holds a set in cycle ``n`` has it
+in its next slot from ``n + 1``. When the extra lookup group of a pass's last
+row moves to S1 at the end of cycle ``n``, the issue register is empty in cycle
+``n + 1``. If pass rule 1 holds in that cycle, the set is taken at its end,
+``took_set`` (and ``half_freed`` for an enabled set) is high in cycle
+``n + 2``, and group 0 of the new pass is in the issue register in ``n + 2``.
+An engine with no pass applies the same rule in every cycle. The pop controller
+takes its next set at the end of a cycle in which it has no current pass, and
+pops for it from the following cycle.
+
+Reset registers
+~~~~~~~~~~~~~~~
+
+At every rising edge of the core clock, with ``req_sync`` the synchronized
+commit request::
+
+   sync1 <= rst_n
+   sync2 <= sync1
+   count <= !sync2 ? 31 : (count != 0 ? count - 1 : 0)
+   root  <= !sync2 || count != 0 || (root && req_sync)
+   d1    <= root
+   d2    <= d1
+   local <= d2          (one copy per unit; the engine's is its rst port register)
+
+and at every rising edge of ``pclk``, with ``ack_sync`` the synchronized
+acknowledge::
+
+   psync1 <= presetn
+   psync2 <= psync1
+   pcount <= !psync2 ? 3 : (pcount != 0 ? pcount - 1 : 0)
+   proot  <= !psync2 || pcount != 0 || (proot && ack_sync)
+   plocal <= proot
+
+Each unit's ``local`` register is its reset. ``s_sino_tready`` and
+``s_vox_tready`` are registers cleared by ``local``, so they rise at the
+earliest one cycle after ``local`` falls. ``apb_pready`` is ``!plocal``. The
+core's ``root`` is synchronized into the APB domain as the core-reset
+indication.
+
+Engine interface
+~~~~~~~~~~~~~~~~
+
+Every engine input is captured by a flip-flop at the port and every output
+comes from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - west
+     - core clock, or the scan clock in shift mode
+   * - ``rst``
+     - in
+     - west
+     - synchronous reset, active high, third stage of the core reset pipeline
+   * - ``load_valid``, ``load_last``, ``load_addr[7:0]``, ``load_data[255:0]``
+     - in
+     - north
+     - four words for address ``load_addr`` of the idle half; word ``b`` in
+       bits ``64 b + 63`` to ``64 b`` as ``{I[c+1], I[c]}``; ``load_last`` on
+       address 255
+   * - ``cfg_valid``, ``cfg_row_start[31:0]``, ``cfg_row_step[31:0]``,
+       ``cfg_vox_step[31:0]``, ``cfg_weight[15:0]``, ``cfg_enable``,
+       ``cfg_groups_m1[7:0]``, ``cfg_rows_m1[9:0]``
+     - in
+     - west
+     - one set for the next slot
+   * - ``pop``
+     - in
+     - east
+     - read one word from the output FIFO
+   * - ``out_data[127:0]``
+     - out
+     - east
+     - the popped word in the cycle after the pop register, zero otherwise
+   * - ``push``
+     - out
+     - east
+     - one word written into the output FIFO
+   * - ``took_set``, ``half_freed``
+     - out
+     - north
+     - next set taken; idle half freed by an enabled set
+   * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - west
+     - test controls and four scan chains
+
+Throughput
+----------
+
+With every footprint at one channel or less no group stalls, and a row of
+``G`` groups takes ``G + 1`` cycles in each engine. The block then retires
+``32 G / (G + 1)`` voxel-view updates per cycle (31.5 at ``W = 256``),
+provided a pass lasts longer than the 2,048 cycles that the next eight rows take
+to load::
+
+   H (W / 4 + 1) > 2,048 + 2
+
+The two cycles are the swap at the pass change. Below that bound the block is
+bound by loading, and retires ``8 W H / 2,048`` updates per cycle (16.0 at
+``64 x 64``). A pass with fewer views retires proportionally fewer. Wider
+footprints stall on bank conflicts. The goal is at least 31.0 updates per cycle
+in the workload of two passes of ``256 x 64``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - ``core_clk``
+     - ``clk``
+     - 714 ps
+     - asynchronous to the others
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - asynchronous to the others
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - shift mode only
+
+``clk`` and ``scan_clk``, and ``pclk`` and ``scan_clk``, meet in clock
+multiplexers selected by ``test_mode``. At the engine level ``core_clk`` (mode
+func) and ``scan_clk`` (mode shift) are both defined on the engine's ``clk``
+port. The modes are func (``test_mode = 0``, ``scan_en = 0``) and shift
+(``test_mode = 1``, ``scan_en = 1``). Setup uncertainty is 21 ps and hold
+uncertainty 8 ps for every clock.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+pins. Flip-flops reset synchronously, because the ASAP7 scan flops have no
+asynchronous reset. Each reset is synchronized in its own domain by two stages
+in the west ring and then stretched. Clock-gate enables are forced on while
+their domain is in reset, so that gated registers see the reset. The shadow
+and the pass-through stages are the exceptions.
+
+Core. The stretched core reset stays asserted for 32 cycles after the
+synchronized ``rst_n`` is released, and beyond that until the core sees the
+commit request low. It then reaches every core unit (ingest, configuration,
+pop controller, channel stages, east ring and the engines' port registers)
+through exactly three register stages, so that every unit leaves reset in the
+same cycle. A core reset clears every set, credit, FIFO and pipeline in the
+core and the engines and marks both halves of every engine free (half A
+active). It cancels a commit in flight: the core's reset is seen in the APB
+domain, which drops the request and sets ``STATUS.CORE_RESET``. The host then
+commits every set again and resends the rows.
+
+APB. The stretched APB reset stays asserted for 4 ``pclk`` cycles after the
+synchronized ``presetn`` is released, and beyond that until the APB domain sees
+the acknowledge low. It clears the registers and drops the request. A commit
+whose request the core had already seen is then either taken whole, from the
+unreset shadow, or not taken at all. It is never taken twice or torn.
+
+Minimum lengths at the pins: ``rst_n`` low for 4 ``clk`` cycles and
+``presetn`` low for 4 ``pclk`` cycles. Shorter pulses may be missed. Both may
+be asserted together or alone at any time. The pass-through is unaffected by
+either.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_sino_tready``, ``s_vox_tready`` and ``m_vox_tvalid`` are low from the
+cycle after the reset reaches their units until the stretched reset ends.
+``apb_pready`` is low while the APB domain is in reset. A transfer in progress
+at the reset is lost. A transfer in the first cycle after a reset ends is taken
+normally.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop. Each engine has four chains and the top
+sixteen, each top chain joining two engine chains with a share of the top's
+flops, balanced within 10% and stitched by placement. A lockup latch sits
+wherever a chain passes from one clock tree to another: between the top's tree
+and an engine's, and between the APB and core trees of the top. Clock gates use
+``scan_en`` on their test enable. The scan ports stand in the RTL, with the
+outputs tied low until the chains are stitched after placement.
+
+Floorplan
+---------
+
+The die is about 525 x 326 um (1.6:1) with the engines in two rows of four.
+Each engine is about 116 x 145 um. A ring channel 12 um wide runs along every
+edge, and three vertical channels and one horizontal channel, each 12 um, part
+the engines. All top logic lives in those channels::
+
+   width  = 12 + 4 x 116 + 3 x 12 + 12 = 524 um
+   height = 12 + 2 x 145 + 12 + 12     = 326 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - holds
+   * - north ring
+     - sinogram ingest, pass-through stage 1, load bus roots
+   * - south ring
+     - pass-through stage 2
+   * - west ring
+     - APB, crossings, reset synchronizers, clock multiplexers, scan ports,
+       configuration bus root
+   * - east ring
+     - pop controller, last adder stage, partial-sum delay, output FIFO
+   * - vertical channels
+     - reduction chain stages of both rows, reset, report, pop and
+       configuration stages
+   * - horizontal channel
+     - load bus to the south row, pass-through crossing
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - north
+     - ``s_sino_*``, ``pt_in_*``
+   * - south
+     - ``pt_out_*``
+   * - east
+     - ``s_vox_*``, ``m_vox_*``
+   * - west
+     - ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``,
+       ``test_mode``
+
+Inside an engine the sixteen macros form two bands of eight along its north and
+south edges, half A north and half B south. Each bank's low and high macros
+face each other across a shared pin channel, because the macro pins are on one
+long edge on M4. The lanes, arbitration and gather sit in the middle band. The
+engines route on M1 to M5 and bring their supply up to M5 straps, their power
+pins. The top routes signals on M1 to M7 and keeps M8 and M9 for power. Bit
+``i`` of the pass-through runs straight down on M7 over both engine rows.
+
+Budgets
+~~~~~~~
+
+SRAM read at SS: 714 ps less 21 ps uncertainty, 240 ps clock to output (218 ps
+in the view plus the 10% derate for a typical-only view), about 20 ps setup and
+about 30 ps clock skew leave about 400 ps for at most 90 um of wire and the
+8:1 gather. Figures on the SRAMs are estimates, because the macro has only a
+typical view.
+
+Area: an engine holds 5,618 um2 of macros. The outline follows from the
+measured cell area at 63% utilization (cells, taps and macros over the core
+area).
+
+Static IR drop: at most 3% per rail in total, 1.0% in the engine and 2.0% in
+the top, with 2.5 mW per SRAM macro on top of its Liberty power.
+
+Vt mix: SLVT at most 28% of the cells at each level. LVT and RVT are free.

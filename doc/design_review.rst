@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work,
+by working concrete cases through it. A second reading of the plan added cases
+S1 to S4. Each row gives the failing case, its severity, the fix now in the
+specification, and the bench run, assertion or sign-off item that covers it.
+Bench runs are named as in ``design.json``. A row whose cover has not run yet
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In two passes of 256 x 64, pass 2's rows finish loading about 2,048
+       cycles into pass 1, and a start rule of "all loaded and committed"
+       fired at row 31.
+     - serious
+     - Each engine takes its next set on its own after the last read of its
+       pass (pass rule 1). The ingest sees an idle half free only after the
+       swap.
+     - run ``workload`` (pass 2's rows and commit early); engine assertion that
+       the active half is never written
+   * - R2
+     - A pass with engine 5 disabled: it pushes nothing and "pop all eight"
+       never fires.
+     - serious
+     - The pop controller pops only the engines enabled in its pass; a
+       disabled engine adds zero and neither reads nor steps.
+     - run ``disabled``
+   * - R3
+     - A 64 x 64 pass computes in 1,088 cycles but eight rows take 2,048 to
+       load, so it retires 16, not 30.1, updates per cycle.
+     - serious
+     - The specification states the load bound and the rate below it.
+     - run ``small``; model test of the load-bound rate
+   * - R4
+     - A boundary at exactly 1,024.0 channels read address 256, which wraps to
+       0; a modular product of a negative difference added 2^31.
+     - serious
+     - Clamps at both edges read I[0] and I[1024]; the difference is signed 17
+       bits and the weight carries the sign of the step.
+     - run ``conflicts``; model tests of the edge boundaries
+   * - R5
+     - With a two-cycle reset, engine 0 left reset two cycles after the pop
+       controller and pushed a word that the cleared controller counted.
+     - serious
+     - Every unit takes the core reset through three register stages; the
+       reset is stretched to 32 cycles; the stream readies open after it.
+     - runs ``reset_min`` and ``reset_core``; credit assertions in the pop
+       controller
+   * - R6
+     - A second commit overwrote the first, or a write during a held request
+       was crossed half old and half new.
+     - serious
+     - A commit copies a shadow; the crossing carries the shadow; a commit
+       while one is pending is refused with ``pslverr``.
+     - run ``apb``
+   * - R7
+     - ``rst_n`` alone cleared the pass-through valid stages and lost beats.
+     - serious
+     - The pass-through takes no reset; ``pt_out_valid`` follows
+       ``pt_in_valid`` two cycles later at all times.
+     - pass-through check in every run, across every reset
+   * - R8
+     - A FIFO sized to the report and pop round trip alone stalled the engines
+       9 cycles in 21.
+     - serious
+     - ``FIFO_DEPTH = 24``, derived from the pipeline and the round trip of
+       the farthest column.
+     - run ``workload`` (FIGURE ``updates_per_cycle``); model test at depth 23
+   * - R9
+     - Stage 1 pass-through clock gates cannot receive ``pt_in_valid`` within
+       the 320 ps input budget.
+     - serious
+     - Stage 1 is not gated; stage 2 is gated by the registered stage 1 valid.
+     - sign-off setup at every gate enable, mode func, SS (not run yet)
+   * - R10
+     - The engine's IR run fed its straps along their length and missed the
+       drop between the top's landings.
+     - serious
+     - The engine's IR run takes its sources at the top's M6 landing points;
+       the SRAM wrapper gates each macro clock.
+     - engine IR run with sources at the landings (not run yet)
+   * - R11
+     - Macro pin channels under 14 um get no taps, yet need hold buffers.
+     - minor
+     - Placement blockages over the pin channels; hold buffers at their mouths.
+     - ``signoff run --early`` on the placed engine, floorplan check in CI
+   * - R12
+     - In shift, a chain step from the APB tree to the core tree misses hold by
+       about 80 ps.
+     - minor
+     - A lockup latch wherever a chain changes tree.
+     - sign-off hold in shift at FF and the scan shift simulation (not run
+       yet)
+   * - R13
+     - Two lanes retire 15.9 updates per cycle, under the goal.
+     - minor
+     - The specification says so. The design is built with four lanes.
+     - first synthesis at four lanes, cell count in ``runs/``
+   * - R14
+     - A duplicate row waits for a busy engine and holds every row behind it,
+       with no sign to the host.
+     - minor
+     - The specification states the row order; ``STATUS.SINO_WAIT`` shows the
+       engine.
+     - run ``duplicate_row``
+   * - S1
+     - Pass 1 enables engines 0 to 4. Engine 5 could take its disabled set only
+       with a loaded row, so pass 2's commit was never acknowledged; or it ran
+       pass 2 early and its words were popped in pass 1.
+     - serious
+     - A disabled set needs no row and retires at once (pass rule 3). The pop
+       controller sends no pop to engines disabled in its pass but counts
+       their reports.
+     - run ``disabled``
+   * - S2
+     - With ``s_vox`` stalled at the end of pass 1, set 3 replaced set 2 in the
+       pop controller, which still needed it.
+     - serious
+     - The core accepts a commit only when all engines and the pop controller
+       have taken the previous set (pass rule 5).
+     - run ``overwrite``
+   * - S3
+     - ``rst_n`` alone just after the acknowledge replayed the old set after
+       reset; ``presetn`` alone let the core load a cleared shadow.
+     - serious
+     - Either reset cancels the request in both domains; each stretched reset
+       holds until the other side's handshake signal is low; the shadow takes
+       no reset and no forced gate.
+     - runs ``reset_core``, ``reset_apb`` and ``reset_min``
+   * - S4
+     - The last groups of a pass reached S6 after the engine had taken the next
+       set and got the next view's weight.
+     - serious
+     - The weight travels with each group (pass rule 6).
+     - run ``workload`` (two views with different weights per engine)

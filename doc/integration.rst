@@ -1,0 +1,92 @@
+Integration notes
+=================
+
+Sawfly-BP is delivered as a hardened top level, ``sawfly_bp``, that holds
+eight copies of the hardened view engine ``bp_engine``. The accelerator carries
+four copies of the top. This note gives what the chip integration team needs
+to place, connect, clock and power it. Ports and registers are in the interface
+manual.
+
+Outline and edges
+-----------------
+
+The block is a rectangle of about 525 x 326 um. Its pins sit on the edges that
+its neighbours face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - north
+     - sinogram stream ``s_sino_*``, pass-through input ``pt_in_*``
+   * - south
+     - pass-through output ``pt_out_*``
+   * - east
+     - partial-sum and result streams ``s_vox_*``, ``m_vox_*``
+   * - west
+     - APB ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, scan and
+       ``test_mode``
+
+Bit ``i`` of ``pt_in_data`` and of ``pt_out_data`` share one x position, so
+the forward projector and the memory fabric can abut the block with straight
+wires. The pass-through has exactly two register stages and no reset.
+
+Layers
+------
+
+Signals use M1 to M7. M8 and M9 carry power only. Inside each engine the
+signals stay on M1 to M5, and the top crosses the engines on M6 and M7.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - note
+   * - core
+     - ``clk``
+     - 714 ps
+     - asynchronous to the APB clock
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - asynchronous to the core clock
+   * - scan shift
+     - ``scan_clk``
+     - 10 ns
+     - selected by ``test_mode`` for both domains
+
+Both resets are asynchronous at the pins and synchronized inside. ``rst_n``
+must be low for at least 4 ``clk`` cycles and ``presetn`` for at least 4
+``pclk`` cycles. Either may be asserted alone. The streams stay closed until
+the core reset's stretch has ended, about 36 core cycles after ``rst_n`` rises.
+
+Port timing
+-----------
+
+Input and output delays are budgeted from the mean clock arrival at the port
+registers: 285 ps on the sinogram stream, 357 ps on the voxel streams, 320 ps
+on the pass-through bus and 4 ns on APB. Every input is captured by a register
+next to its pin and every output leaves from one, and no input reaches an
+output without a register. Ports are characterized for a BUFx4 driver and a
+5 fF load.
+
+Power
+-----
+
+The block takes its supply on an M9 and M8 mesh. The static IR drop limit is
+3% per rail, shared as 2.0% in the top and 1.0% in each engine, with 2.5 mW
+charged to each SRAM macro on top of its Liberty power.
+
+Hand-off views
+--------------
+
+Each level is handed over as GDS, LEF, Liberty at the SS and FF corners, a
+Verilog netlist, SPEF and SDC for each mode, with the run records. The make
+targets that build them are named in the README. At this stage of the project
+the views are not yet built.

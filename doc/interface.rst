@@ -138,15 +138,17 @@ Sinogram stream. A row is 64 beats. The row boundaries come from a count of
 beats that starts at the first beat after reset. ``s_sino_tlast`` is expected
 on beat 63 of each row. TLAST high on another beat, or low on beat 63, sets
 ``STATUS.SINO_TLAST_ERR``. The beats are still taken as counted. A row whose
-target engine's idle half is loaded waits at its first beat, with
-``tready`` low and the engine's bit set in ``STATUS.SINO_WAIT``, until the
-engine takes its next set. Rows behind it wait too.
+target engine's idle half is loaded waits at its first beat, with the engine's
+bit set in ``STATUS.SINO_WAIT``, until the engine takes its next set. That beat
+and the next one wait in the skid buffer, and ``tready`` falls once the buffer
+is full. Rows behind it wait too.
 
 Partial sums. One beat is taken for each group of every pass, in raster order,
 ``G x H`` beats a pass. ``s_vox_tlast`` is expected on the pass's last beat.
 A mismatch sets ``STATUS.VOX_TLAST_ERR``, and the pass boundaries still come
 from the count. Partial sums are taken only for a pass that the pop controller
-has begun, so beats sent before any set was committed wait.
+has begun, so beats sent before any set was committed wait in the skid
+buffer, which takes two of them.
 
 Results. ``m_vox`` carries one beat for each ``s_vox`` beat, in the same order.
 ``m_vox_tlast`` is high on the last beat of each pass. Back-pressure on
@@ -221,7 +223,8 @@ Registers
      - [0] the engine takes part in the pass
 
 Unused bits read 0 and ignore writes. A read or write of any other offset
-returns ``apb_pslverr`` high, reads 0 and changes nothing.
+returns ``apb_pslverr`` high, reads 0 and changes nothing. Read data of a
+write transfer is 0.
 
 ``STATUS`` bits 2 to 15 come from the core domain through two-stage
 synchronizers and lag it by two or three ``pclk`` cycles. ``SINO_TLAST_ERR``
@@ -247,6 +250,9 @@ Where requests meet
 
    * - case
      - outcome
+   * - commit while the core is in reset
+     - accepted, then dropped when the request is cancelled; ``CORE_RESET``
+       shows why
    * - commit while ``COMMIT_PENDING`` is high
      - refused with ``apb_pslverr``; the pending set is unchanged
    * - register writes while a commit is pending

@@ -428,6 +428,21 @@ at the end of a cycle in which it is idle or sends the last word of its current
 beat (and, for a row's first beat, sees the target's idle half free). It sends
 the beat's four words in the four following cycles, in address order.
 
+An engine's idle half counts as loaded from the cycle after its load port
+register holds the word with ``load_last``, the same edge that writes address
+255. The ingest marks a half loaded in the cycle in which it sends the row's
+last word, so a following row for the same engine waits even when its first
+beat is at the head of the skid buffer in that cycle. ``SINO_WAIT`` is rewritten
+every cycle: it is one-hot on the head beat's ``tdest`` in a cycle in which the
+ingest could load a row's first beat but the target half is loaded, and zero
+otherwise. The ingest checks ``s_sino_tlast`` when it loads a beat into its beat
+register, and the pop controller checks ``s_vox_tlast`` when a pop takes the
+beat.
+
+The output path has room when fewer than 16 pops are counted whose result has
+not yet moved from the output FIFO into the output register. The count rises
+with each pop decision and falls when a word moves into the output register.
+
 An engine whose configuration port register holds a set in cycle ``n`` has it
 in its next slot from ``n + 1``. When the extra lookup group of a pass's last
 row moves to S1 at the end of cycle ``n``, the issue register is empty in cycle
@@ -461,7 +476,7 @@ acknowledge::
    proot  <= !psync2 || pcount != 0 || (proot && ack_sync)
    plocal <= proot
 
-Each unit's ``local`` register is its reset. ``s_sino_tready`` and
+The synchronizers take no reset. Each unit's ``local`` register is its reset. ``s_sino_tready`` and
 ``s_vox_tready`` are registers cleared by ``local``, so they rise at the
 earliest one cycle after ``local`` falls. ``apb_pready`` is ``!plocal``. The
 core's ``root`` is synchronized into the APB domain as the core-reset

@@ -1,0 +1,190 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PYTHON ?= python3
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+.PHONY: all synth macros macros-test macros-check signoff early versions clean FORCE
+all: synth
+
+# stamps
+# a stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change,
+# so a stage reruns on new content and never on a new date alone
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# standard cells, LVT first; SLVT is added only where timing needs it
+VT ?= LVT RVT
+cell_libs = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+LIBS_SLOW = $(call cell_libs,SS)
+LIBS_TYPICAL = $(call cell_libs,TT)
+LIBS_FAST = $(call cell_libs,FF)
+
+# synthesis settings
+# flip-flops without a scan twin are barred, so that every register can be swapped for its scan cell
+# after the floorplan; the scan cells themselves come in with that swap
+SYNTH_LIBS = $(LIBS_SLOW)
+SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_KEEP_CELLS = ICG* AO22x2_ASAP7_75t_R INVx2_ASAP7_75t_R
+
+# macro set
+MACRO_DIR := $(BUILD)/macros
+WITHDRAWN_SHAPES := 256x64
+MACRO_TEST := $(MACRO_DIR)/test
+
+-include $(MACRO_DIR)/macros.mk
+
+$(MACRO_DIR)/inputs.sha: FORCE
+	$(call hash_stamp,flow/macros.py $(wildcard $(PLATFORM_DIR)/lef/fake*.lef $(LIB_DIR)/fake*.lib $(PLATFORM_DIR)/verilog/fake*),$(PLATFORM_DIR) $(WITHDRAWN_SHAPES))
+
+$(MACRO_DIR)/macros.mk: $(MACRO_DIR)/inputs.sha
+	$(PYTHON) flow/macros.py --platform $(PLATFORM_DIR) --out $(MACRO_DIR) \
+		$(addprefix --withdraw ,$(WITHDRAWN_SHAPES)) --require fakeram7_256x32
+
+macros: $(MACRO_DIR)/macros.mk
+
+# the withdrawn shape must fail to link where a listed one links, and the netlist check must see it
+macros-test: $(MACRO_DIR)/macros.mk
+	rm -rf $(MACRO_TEST)
+	mkdir -p $(MACRO_TEST)/listed $(MACRO_TEST)/withdrawn
+	$(PYTHON) flow/macro_probe.py fakeram7_256x32 $(MACRO_TEST)/listed/probe.sv
+	$(PYTHON) flow/macro_probe.py fakeram_256x64 $(MACRO_TEST)/withdrawn/probe.sv
+	@echo "synthesis: fakeram7_256x32 probe"
+	@$(call synthesize,macro_probe,$(MACRO_TEST)/listed,$(MACRO_TEST)/listed/probe.sv,none,none,$(MACRO_LIBS_SLOW)) \
+		> $(MACRO_TEST)/listed/synth.log 2>&1
+	grep -q '^ *fakeram7_256x32 ' $(MACRO_TEST)/listed/macro_probe.v
+	@echo "synthesis: fakeram_256x64 probe, which must fail to link"
+	@if $(call synthesize,macro_probe,$(MACRO_TEST)/withdrawn,$(MACRO_TEST)/withdrawn/probe.sv,none,none,$(MACRO_LIBS_SLOW)) \
+		> $(MACRO_TEST)/withdrawn/synth.log 2>&1; then echo "fakeram_256x64 linked"; exit 1; fi
+	grep -q fakeram_256x64 $(MACRO_TEST)/withdrawn/synth.log
+	test ! -e $(MACRO_TEST)/withdrawn/macro_probe.v
+	if $(PYTHON) checks/withdrawn_macros.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(MACRO_TEST)/withdrawn/probe.sv; \
+		then echo "the netlist check missed fakeram_256x64"; exit 1; fi
+	rm -rf $(MACRO_TEST)
+	$(PYTHON) checks/withdrawn_macros.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(BUILD)/
+	@echo "macros-test: PASS"
+
+macros-check: synth
+	$(PYTHON) checks/withdrawn_macros.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(BUILD)/
+
+# design sources, from each level's design description once it exists
+design_files = $(or $(shell test -f $(1) && $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(wildcard rtl/*.sv))
+ENGINE_RTL := $(call design_files,designs/bp_engine.json)
+TOP_RTL := $(call design_files,design.json)
+
+# engine synthesis
+ENGINE_SYNTH := $(BUILD)/bp_engine/synth
+ENGINE_SDC := constraints/bp_engine.func.sdc
+
+$(ENGINE_SYNTH)/inputs.sha: FORCE | $(MACRO_DIR)/macros.mk
+	$(call hash_stamp,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIBS_SLOW),$(SYNTH_DONT_USE) $(SYNTH_KEEP_CELLS))
+
+$(ENGINE_SYNTH)/bp_engine.v: $(ENGINE_SYNTH)/inputs.sha
+	@echo "synthesis: bp_engine, log in $(@D)/synth.log"
+	@$(call synthesize,bp_engine,$(@D),$(ENGINE_RTL),$(ENGINE_SDC),none,$(MACRO_LIBS_SLOW)) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) checks/vt_mix.py $@ | tee $(@D)/vt_mix.txt
+
+# top synthesis, with the engine as a black box until its abstract exists
+ENGINE_ABSTRACT := $(BUILD)/bp_engine/abstract
+ENGINE_ABSTRACT_LIB = $(wildcard $(ENGINE_ABSTRACT)/bp_engine.slow.lib)
+TOP_SYNTH := $(BUILD)/sawfly_bp/synth
+TOP_SDC := constraints/sawfly_bp.func.sdc
+
+$(TOP_SYNTH)/inputs.sha: FORCE | $(MACRO_DIR)/macros.mk
+	$(call hash_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIBS_SLOW) $(ENGINE_ABSTRACT_LIB),$(SYNTH_DONT_USE) $(SYNTH_KEEP_CELLS))
+
+$(TOP_SYNTH)/sawfly_bp.v: $(TOP_SYNTH)/inputs.sha | $(ENGINE_SYNTH)/bp_engine.v
+	@echo "synthesis: sawfly_bp, log in $(@D)/synth.log"
+	@$(call synthesize,sawfly_bp,$(@D),$(TOP_RTL),$(TOP_SDC),$(if $(ENGINE_ABSTRACT_LIB),none,bp_engine),$(MACRO_LIBS_SLOW) $(ENGINE_ABSTRACT_LIB)) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) checks/vt_mix.py $@ | tee $(@D)/vt_mix.txt
+
+.PHONY: synth-bp_engine synth-sawfly_bp
+synth-bp_engine: $(ENGINE_SYNTH)/bp_engine.v
+synth-sawfly_bp: $(TOP_SYNTH)/sawfly_bp.v
+synth: synth-bp_engine synth-sawfly_bp
+
+# layout stages
+# each stage runs flow/LEVEL/STAGE.tcl, which opens the previous stage and saves its own database as
+# STAGE.odb and STAGE.def in build/LEVEL/pnr; settings shared by a level's stages live in flow/lib
+# and flow/LEVEL beside them, and the variables below reach the scripts through the environment
+LEVELS := bp_engine sawfly_bp
+bp_engine_STAGES := floorplan scan place cts route final
+sawfly_bp_STAGES := floorplan place cts route final
+bp_engine_NETLIST := $(ENGINE_SYNTH)/bp_engine.v
+sawfly_bp_NETLIST := $(TOP_SYNTH)/sawfly_bp.v
+bp_engine_MACRO_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef
+sawfly_bp_MACRO_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(ENGINE_LEF)
+ENGINE_LEF := $(ENGINE_ABSTRACT)/bp_engine.lef
+ENGINE_LIB := $(ENGINE_ABSTRACT)/bp_engine.slow.lib
+bp_engine_VIEWS = $(bp_engine_MACRO_LEFS)
+sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB)
+
+# a stage reads its own script and every other script of its level that is not a stage
+stage_scripts = $(wildcard flow/$(1)/$(2).tcl) $(filter-out $(patsubst %,flow/$(1)/%.tcl,$($(1)_STAGES)),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
+
+layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc \
+	PNR_DIR=$(BUILD)/$(1)/pnr RESULTS_DIR=$(BUILD)/$(1)/pnr PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS='$($(1)_MACRO_LEFS)' MACRO_LIBS_SLOW='$(MACRO_LIBS_SLOW)' \
+	MACRO_LIBS_TYPICAL='$(MACRO_LIBS_TYPICAL)' MACRO_LIBS_FAST='$(MACRO_LIBS_FAST)' \
+	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) THREADS=$(THREADS) NUM_CORES=$(THREADS)
+
+# $(call layout_stage,LEVEL,STAGE,INPUT)
+define layout_stage
+$(BUILD)/$(1)/pnr/$(2).sha: FORCE | $(3) $(MACRO_DIR)/macros.mk
+	$$(call hash_stamp,$(3) $$(call stage_scripts,$(1),$(2)) $$(wildcard constraints/$(1).*.sdc $$($(1)_VIEWS)) tools/tools.mk,$(1) $(2))
+
+$(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha
+	@test -f flow/$(1)/$(2).tcl || { echo "flow/$(1)/$(2).tcl is not written yet"; exit 1; }
+	@echo "layout: $(1) $(2), log in $$(@D)/$(2).log"
+	@$$(call layout_environment,$(1)) $$(call place_and_route,flow/$(1)/$(2).tcl,$$(@D)/$(2).log) > /dev/null
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/pnr/$(2).odb
+endef
+
+# each stage takes the one before it, the first takes the netlist
+# $(call chain,LEVEL,INPUT,STAGES)
+chain = $(if $(3),$(eval $(call layout_stage,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(BUILD)/$(1)/pnr/$(firstword $(3)).odb,$(wordlist 2,99,$(3))))
+$(foreach level,$(LEVELS),$(call chain,$(level),$($(level)_NETLIST),$($(level)_STAGES)))
+
+# the top starts from the engine's abstract
+$(BUILD)/sawfly_bp/pnr/floorplan.sha: | bp_engine-final
+
+.PHONY: floorplan place cts route final
+floorplan place cts route final: %: $(foreach level,$(LEVELS),$(level)-%)
+
+# sign-off, engine first
+.PHONY: early-bp_engine early-sawfly_bp signoff-bp_engine signoff-sawfly_bp
+early-bp_engine: $(ENGINE_SYNTH)/bp_engine.v
+	signoff run signoff/bp_engine.toml --early $<
+early-sawfly_bp: $(TOP_SYNTH)/sawfly_bp.v
+	signoff run signoff/sawfly_bp.toml --early $<
+early: early-bp_engine early-sawfly_bp
+
+signoff-bp_engine: bp_engine-final
+	signoff run signoff/bp_engine.toml
+signoff-sawfly_bp: sawfly_bp-final | signoff-bp_engine
+	signoff run signoff/sawfly_bp.toml
+signoff: signoff-sawfly_bp
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/bp_engine $(BUILD)/sawfly_bp $(MACRO_DIR)
+
+FORCE:

@@ -1,0 +1,41 @@
+include = "signoff/bp_engine.limits.toml"
+design = "designs/bp_engine.json"
+
+[files]
+synth = "build/bp_engine/synth/bp_engine.v"
+def = "build/bp_engine/pnr/final.def"
+gds = "build/bp_engine/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bp_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bp_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.143]
+output_ns = [0.0, 0.143]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

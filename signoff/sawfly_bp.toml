@@ -1,0 +1,36 @@
+include = "signoff/sawfly_bp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sawfly_bp/synth/sawfly_bp.v"
+def = "build/sawfly_bp/pnr/final.def"
+gds = "build/sawfly_bp/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sawfly_bp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sawfly_bp.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "bp_engine"
+lef = "build/bp_engine/abstract/bp_engine.lef"
+gds = "build/bp_engine/pnr/final.gds"
+lib = { slow = "build/bp_engine/abstract/bp_engine.slow.lib", typical = "build/bp_engine/abstract/bp_engine.typical.lib", fast = "build/bp_engine/abstract/bp_engine.fast.lib" }
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.143]
+output_ns = [0.0, 0.143]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

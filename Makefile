@@ -11,7 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
-.PHONY: all synth macros macros-test macros-check signoff early versions clean FORCE
+.PHONY: all synth macros macros-test macros-check signoff early versions clean test bench sim4 FORCE
 all: synth
 
 # stamps
@@ -183,6 +183,29 @@ signoff: signoff-sawfly_bp
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# tests
+# the model's and checks' own tests, then every bench run in Verilator
+test: macros-test
+	$(PYTHON) -m pytest -q model checks
+	$(PYTHON) tb/run_bench.py --out $(BUILD)/bench
+
+bench:
+	$(PYTHON) tb/run_bench.py --out $(BUILD)/bench
+	$(PYTHON) tb/run_bench.py --random-start --out $(BUILD)/bench_random
+
+# every bench run in the four-state simulator
+CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+sim4:
+	@mkdir -p $(BUILD)/sim4
+	@echo $(CELL_MODELS) tb/fakeram7_256x32.sv $(TOP_RTL) tb/sawfly_bp_tb.sv | tr ' ' '\n' > $(BUILD)/sim4/files.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+		if $(call simulate,$(BUILD)/sim4/files.f,sawfly_bp_tb,1) $$(echo $$run | tr ',' ' ') +period_ns=0.714 \
+			> $(BUILD)/sim4/$$run.log 2>&1 && grep -qx 'BENCH PASS' $(BUILD)/sim4/$$run.log; \
+		then echo "$$run pass"; else echo "$$run FAIL"; failed=$$((failed + 1)); fi; done; \
+		test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/bp_engine $(BUILD)/sawfly_bp $(MACRO_DIR)

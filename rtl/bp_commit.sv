@@ -90,7 +90,7 @@ module bp_commit (
   end
 
   for (genvar e = 0; e < 8; e++) begin : check
-    busy_at_broadcast: assert property (@(posedge clk) disable iff (reset_local) !cfg_valid[e] || busy[e]);
+    busy_at_broadcast: assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !cfg_valid[e] || busy[e]);
   end
 
 endmodule

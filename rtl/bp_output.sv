@@ -86,6 +86,6 @@ module bp_output (
     end
   end
 
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (reset_local) !(result_valid && !fifo_read && count == DEPTH[4:0]));
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !(result_valid && !fifo_read && count == DEPTH[4:0]));
 
 endmodule

@@ -16,6 +16,7 @@ sdc = ["constraints/bp_engine.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
 
 [[timing.port]]
 name = "scan_*"

@@ -16,6 +16,7 @@ sdc = ["constraints/sawfly_bp.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "bp_engine"

@@ -90,7 +90,8 @@
   "spec": "doc/plan.rst",
   "model": "model/sawfly_bp.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "bp_engine"
   ],
   "platform": "asap7",
   "flow": null,

@@ -134,7 +134,8 @@ bp_engine_VIEWS = $(bp_engine_MACRO_LEFS)
 sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB)
 
 # a stage reads its own script and every other script of its level that is not a stage
-stage_scripts = $(wildcard flow/$(1)/$(2).tcl) $(filter-out $(patsubst %,flow/$(1)/%.tcl,$($(1)_STAGES)),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
+NON_STAGE_SCRIPTS := image picture report abstract
+stage_scripts = $(wildcard flow/$(1)/$(2).tcl) $(filter-out $(patsubst %,flow/$(1)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS)),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
 
 layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc \
 	PNR_DIR=$(BUILD)/$(1)/pnr RESULTS_DIR=$(BUILD)/$(1)/pnr PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -161,8 +162,46 @@ endef
 chain = $(if $(3),$(eval $(call layout_stage,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(BUILD)/$(1)/pnr/$(firstword $(3)).odb,$(wordlist 2,99,$(3))))
 $(foreach level,$(LEVELS),$(call chain,$(level),$($(level)_NETLIST),$($(level)_STAGES)))
 
+# engine abstract: the LEF and one timing view a corner, each in a session of its own, from the
+# engine's last stage; the top is laid out against it
+ABSTRACT_STAGE ?= $(if $(wildcard flow/bp_engine/final.tcl),final,place)
+ABSTRACT_VIEWS := lef slow typical fast
+$(ENGINE_ABSTRACT)/inputs.sha: FORCE | $(BUILD)/bp_engine/pnr/$(ABSTRACT_STAGE).odb
+	$(call hash_stamp,$(BUILD)/bp_engine/pnr/$(ABSTRACT_STAGE).odb flow/bp_engine/abstract.tcl flow/lib/setup.tcl constraints/bp_engine.func.sdc,$(ABSTRACT_STAGE))
+
+$(ENGINE_LEF): $(ENGINE_ABSTRACT)/inputs.sha
+	@for view in $(ABSTRACT_VIEWS); do \
+		echo "layout: bp_engine abstract $$view from $(ABSTRACT_STAGE)"; \
+		$(call layout_environment,bp_engine) ABSTRACT_VIEW=$$view ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+			$(call place_and_route,flow/bp_engine/abstract.tcl,$(ENGINE_ABSTRACT)/abstract_$$view.log) > /dev/null; done
+
+$(ENGINE_LIB): $(ENGINE_LEF)
+
+.PHONY: bp_engine-abstract
+bp_engine-abstract: $(ENGINE_LEF)
+
 # the top starts from the engine's abstract
-$(BUILD)/sawfly_bp/pnr/floorplan.sha: | bp_engine-final
+$(BUILD)/sawfly_bp/pnr/floorplan.sha: | $(ENGINE_LEF)
+
+# pictures, drawn by OpenROAD's own viewer, which the layout tool lacks
+bp_engine_PICTURE := flow/bp_engine/image.tcl
+sawfly_bp_PICTURE := flow/sawfly_bp/picture.tcl
+.PHONY: picture-bp_engine picture-sawfly_bp
+picture-%:
+	$(call layout_environment,$*) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $($*_PICTURE) \
+		> $(BUILD)/$*/pnr/picture.log 2>&1
+
+# floorplan and scan targets of each placed level
+.PHONY: floorplan-check
+floorplan-check:
+	$(PYTHON) checks/floorplan_check.py bp_engine $(BUILD)/bp_engine/pnr/place.def $(addprefix --flow ,$(wildcard flow/bp_engine/*.tcl))
+	$(PYTHON) checks/floorplan_check.py sawfly_bp $(BUILD)/sawfly_bp/pnr/place.def --lef $(ENGINE_LEF) $(addprefix --flow ,$(wildcard flow/sawfly_bp/*.tcl))
+
+# constraints and taps of each placed level
+.PHONY: early-placed
+early-placed:
+	signoff run signoff/bp_engine.toml --early $(BUILD)/bp_engine/pnr/place.def
+	signoff run signoff/sawfly_bp.toml --early $(BUILD)/sawfly_bp/pnr/place.def
 
 .PHONY: floorplan place cts route final
 floorplan place cts route final: %: $(foreach level,$(LEVELS),$(level)-%)

@@ -1,0 +1,63 @@
+set design bp_engine
+source [file join [file dirname [info script]] .. lib setup.tcl]
+
+# setup is judged at the slow corner and hold at the fast one, in one session
+open_stage place {slow fast}
+set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
+read_constraints $sdc
+set_routing_layers -signal M1-M5 -clock M2-M5
+
+# the platform prices clock wires at 51 ohm/um, and the trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# clock tree
+# each SRAM clock pin sits behind its wrapper's clock gate, whose clock pin is
+# a sink of the register tree like any other gate
+clock_tree_synthesis {*}[setting CTS_ARGS {}]
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+read_constraints $sdc
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan enable tree
+# case analysis holds scan_en in the functional mode, and a constant net keeps
+# all its loads, so the limits are repaired with it free
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# timing repair
+# the hold margin covers what the top's flat timing finds worse than the
+# block alone, and the 50 ps hold of the SRAM inputs is in their views
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set reports [file join $stage_dir reports]
+file mkdir $reports
+set timing_report [file join $reports cts_timing.rpt]
+set report [open $timing_report w]
+puts $report [format "setup wns %.1f tns %.1f (slow)" [sta::worst_slack_corner [sta::find_corner slow] max] \
+  [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]]
+puts $report [format "hold wns %.1f tns %.1f (fast)" [sta::worst_slack_corner [sta::find_corner fast] min] \
+  [sta::total_negative_slack_corner_cmd [sta::find_corner fast] min]]
+close $report
+report_clock_skew -corner slow >> $timing_report
+report_clock_skew -corner fast -hold >> $timing_report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+save_stage cts

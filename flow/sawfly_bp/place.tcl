@@ -1,0 +1,341 @@
+set design sawfly_bp
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source [file join [file dirname [info script]] channels.tcl]
+
+open_stage floorplan
+read_liberty [setting ENGINE_LIB [file join $flow_root build bp_engine abstract bp_engine.slow.lib]]
+read_constraints [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
+
+set block [ord::get_db_block]
+set boxes [channel_boxes]
+set reports_dir [file join $stage_dir reports]
+file mkdir $reports_dir
+set_routing_layers -signal M1-M7
+
+# channel regions
+# each unit is held to the channel that the region table gives it by its
+# instance name; a cell of no unit, such as a scan tie or an inverter that
+# synthesis left at the top, goes to the channel nearest the centre of what it
+# connects to
+proc channel_of_name {name} {
+  if {[regexp {^u_(north|south|west|east|hch|vch\d+_r\d+)_} $name -> channel]} {
+    return $channel
+  }
+  return ""
+}
+
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc nearest_channel {boxes x y} {
+  set best ""
+  dict for {channel box} $boxes {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+    set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $channel]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc neighbour_channel {inst assigned boxes} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 256} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      if {[dict exists $assigned [$neighbour getName]]} {
+        lappend points [box_centre [dict get $boxes [dict get $assigned [$neighbour getName]]]]
+      } elseif {[$neighbour isFixed]} {
+        lappend points [lrange [$other getAvgXY] 1 2]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+  }
+  if {[llength $points] == 0} {
+    return ""
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [nearest_channel $boxes [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+set assigned [dict create]
+set loose {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set channel [channel_of_name [$inst getName]]
+  if {$channel eq ""} {
+    lappend loose $inst
+  } elseif {![dict exists $boxes $channel]} {
+    error "place: [$inst getName] names channel $channel, which the floorplan lacks"
+  } else {
+    dict set assigned [$inst getName] $channel
+  }
+}
+set named [dict size $assigned]
+for {set pass 0} {$pass < 3 && [llength $loose] > 0} {incr pass} {
+  set still {}
+  foreach inst $loose {
+    set channel [neighbour_channel $inst $assigned $boxes]
+    if {$channel eq ""} {
+      lappend still $inst
+    } else {
+      dict set assigned [$inst getName] $channel
+    }
+  }
+  set loose $still
+}
+if {[llength $loose] > 0} {
+  error "place: no channel for [llength $loose] cells, first [[lindex $loose 0] getName]"
+}
+puts "place: $named cells held to their units' channels, [expr {[dict size $assigned] - $named}] to their neighbours'"
+
+dict for {channel box} $boxes {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $channel]
+  dict set groups $channel $group
+}
+dict for {name channel} $assigned {
+  [dict get $groups $channel] addInst [$block findInst $name]
+}
+
+# pass-through stages
+# stage 1 flops take the top rows of the north ring and stage 2 flops the
+# bottom rows of the south ring, each as close to its pin's x as the taps allow
+proc is_flop {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+proc single_input_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+# the flop that a port's net reaches, through at most two buffers or inverters
+proc flop_at_port {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        return $inst
+      }
+      if {![single_input_cell $inst]} continue
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && ([$other isInputSignal] || [$other isOutputSignal])} {
+          set next [$other getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  error "place: no flop found at port $port"
+}
+
+proc row_occupancy {rows} {
+  set block [ord::get_db_block]
+  set taken [dict create]
+  foreach row $rows {
+    dict set taken [[$row getBBox] yMin] {}
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[dict exists $taken [$box yMin]]} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $taken
+}
+
+proc place_beside_pins {pairs rows box} {
+  lassign $box left bottom right top
+  set taken [row_occupancy $rows]
+  set cursor [dict create]
+  foreach row $rows {
+    dict set cursor [[$row getBBox] yMin] 0
+  }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set y [$row_box yMin]
+      set row_x [$row_box xMin]
+      set site [[$row getSite] getWidth]
+      set x [expr {max($pin_x - $width / 2, [dict get $cursor $y], $row_x, $left)}]
+      set x [expr {$row_x + (($x - $row_x + $site - 1) / $site) * $site}]
+      foreach span [lsort -integer -index 0 [dict get $taken $y]] {
+        lassign $span x0 x1
+        if {$x < $x1 && $x + $width > $x0} {
+          set x [expr {$row_x + (($x1 - $row_x + $site - 1) / $site) * $site}]
+        }
+      }
+      if {$x + $width > min([$row_box xMax], $right)} continue
+      set cost [expr {abs($x + $width / 2 - $pin_x)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x $y]
+      }
+    }
+    if {$best eq ""} {
+      error "place: no room for [$inst getName] beside its pin"
+    }
+    lassign $best cost row x y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set cursor $y [expr {$x + $width}]
+  }
+}
+
+proc channel_rows {box count from_top} {
+  lassign $box x0 y0 x1 y1
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $y0 && [$row_box yMax] <= $y1} {
+      lappend rows [list [$row_box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
+  set picked {}
+  foreach entry [lrange $rows 0 [expr {$count - 1}]] {
+    lappend picked [lindex $entry 1]
+  }
+  return $picked
+}
+
+set stage1 {}
+set stage2 {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^pt_in_(.*)$} $name -> suffix]} continue
+  set pin_x [lindex [$bterm getFirstPinLocation] 1]
+  lappend stage1 [list $pin_x [flop_at_port pt_in_$suffix]]
+  lappend stage2 [list $pin_x [flop_at_port pt_out_$suffix]]
+}
+set pass_rows [setting PASS_ROWS 5]
+set north [dict get $boxes north]
+set south [dict get $boxes south]
+place_beside_pins $stage1 [channel_rows $north $pass_rows 1] $north
+place_beside_pins $stage2 [channel_rows $south $pass_rows 0] $south
+puts "place: [llength $stage1] pass-through bits placed beside their pins"
+
+# global placement
+# the placer's own buffering would leave new cells outside every region, so
+# it keeps the netlist and repair follows
+global_placement -timing_driven -keep_resize_below_overflow 0 -density [setting PLACE_DENSITY 0.6]
+
+# repair and legalization
+# new buffers belong to no region, and the regions cover every row, so each
+# joins the channel nearest to where repair put it, which may be over an engine
+proc group_new_cells {boxes groups} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set channel [nearest_channel $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [dict get $groups $channel] addInst $inst
+    incr added
+  }
+  return $added
+}
+
+estimate_parasitics -placement
+repair_design
+puts "place: [group_new_cells $boxes $groups] new cells joined their channels"
+detailed_placement
+check_placement
+
+save_stage place
+
+# reports
+set report [file join $reports_dir place.rpt]
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+
+proc channel_area {box} {
+  lassign $box x0 y0 x1 y1
+  set area 0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+    set height [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + $width * $height}]
+    }
+  }
+  return $area
+}
+
+set table [dict create]
+dict for {channel box} $boxes {
+  dict set table $channel [dict create cells 0 area 0 wns 0.0 tns 0.0 ends 0]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set channel [channel_of_point $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$channel eq ""} {
+    error "place: [$inst getName] lies outside every channel"
+  }
+  dict with table $channel {
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  if {![$master isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack eq "" || $slack > 1e20} continue
+    dict with table $channel {
+      incr ends
+      set wns [expr {min($wns, $slack)}]
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+      }
+    }
+  }
+}
+
+set channel_report [open [file join $reports_dir place_channels.rpt] w]
+puts $channel_report [format "%-8s %12s %7s %8s %6s %9s %11s" channel size_um cells util_pct ends wns_ps tns_ps]
+dict for {channel row} $table {
+  lassign [dict get $boxes $channel] x0 y0 x1 y1
+  set size [format "%.2fx%.2f" [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+  set capacity [channel_area [dict get $boxes $channel]]
+  puts $channel_report [format "%-8s %12s %7d %8.1f %6d %9.1f %11.1f" $channel $size [dict get $row cells] \
+    [expr {100.0 * [dict get $row area] / $capacity}] [dict get $row ends] [dict get $row wns] [dict get $row tns]]
+}
+close $channel_report
+
+# congestion
+# a global route of the placed cells, reported and not kept
+global_route -congestion_report_file [file join $reports_dir place_congestion.rpt] -allow_congestion -verbose

@@ -191,6 +191,15 @@ picture-%:
 	$(call layout_environment,$*) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $($*_PICTURE) \
 		> $(BUILD)/$*/pnr/picture.log 2>&1
 
+# reports and the layout gate of a stage: slack, overflow and router violations that signoff/pending
+# does not list fail it
+.PHONY: report-bp_engine-% gate-bp_engine-%
+report-bp_engine-%: $(BUILD)/bp_engine/pnr/%.odb
+	@$(call layout_environment,bp_engine) REPORT_STAGE=$* \
+		$(call place_and_route,flow/bp_engine/report.tcl,$(BUILD)/bp_engine/pnr/report_$*.log) > /dev/null
+gate-bp_engine-%: report-bp_engine-%
+	$(PYTHON) checks/flow_gate.py bp_engine $(BUILD)/bp_engine/pnr/reports/$*_metrics.json
+
 # floorplan and scan targets of each placed level
 .PHONY: floorplan-check
 floorplan-check:

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with the specification's
+uncertainty and 5% derates. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - engine 9,318 um2, top 5,832 um2
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - ``bp_engine``
+     - placement
+     - +42.8
+     - 0
+     - -
+     - 0 (trial)
+     - -
+     - core 113.6 x 142.0 um, 63.8%
+     - ``r02_engine_place.rst``
+   * - R03
+     - both
+     - RTL function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r03_function_signoff.rst``

@@ -195,16 +195,17 @@ each behind the wrapper ``bp_sram_256x32``.
      - half
      - bank
      - word
-   * - ``u_sram_a<b>_lo``, ``u_sram_a<b>_hi``
+   * - ``u_row_memory.u_sram_a<b>_lo``, ``u_row_memory.u_sram_a<b>_hi``
      - A
      - ``b`` = 0 to 3
      - ``I[c]``, ``I[c+1]``
-   * - ``u_sram_b<b>_lo``, ``u_sram_b<b>_hi``
+   * - ``u_row_memory.u_sram_b<b>_lo``, ``u_row_memory.u_sram_b<b>_hi``
      - B
      - ``b`` = 0 to 3
      - ``I[c]``, ``I[c+1]``
 
-After reset half A is active and half B idle. The idle half takes row loads
+The macro is ``u_macro`` inside each wrapper. After reset half A is active
+and half B idle. The idle half takes row loads
 and the active half serves reads. A macro is never read and written in the same
 cycle, and the active half is never written. The wrapper gates each macro's
 clock with its chip enable.
@@ -485,8 +486,10 @@ indication.
 Engine interface
 ~~~~~~~~~~~~~~~~
 
-Every engine input is captured by a flip-flop at the port and every output
-comes from a flip-flop.
+Every functional engine input is captured by a flip-flop at the port and every
+output comes from a flip-flop. The test inputs (``test_mode``, ``scan_en``,
+``scan_in``) have no port register, because they must act in the cycle they
+are applied.
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,10 @@ estimate_parasitics -placement
 
 # clock tree
 # each SRAM clock pin sits behind its wrapper's clock gate, whose clock pin is
-# a sink of the register tree like any other gate
-clock_tree_synthesis {*}[setting CTS_ARGS {}]
+# a sink of the register tree like any other gate. LVT buffers keep the
+# insertion delay short, because the derates turn a tenth of it into skew
+clock_tree_synthesis {*}[setting CTS_ARGS {}] -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # port budgets follow the tree, so the constraints are read again with it built
 set ::clock_tree_built 1
@@ -47,10 +49,12 @@ set reports [file join $stage_dir reports]
 file mkdir $reports
 set timing_report [file join $reports cts_timing.rpt]
 set report [open $timing_report w]
-puts $report [format "setup wns %.1f tns %.1f (slow)" [sta::worst_slack_corner [sta::find_corner slow] max] \
-  [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]]
-puts $report [format "hold wns %.1f tns %.1f (fast)" [sta::worst_slack_corner [sta::find_corner fast] min] \
-  [sta::total_negative_slack_corner_cmd [sta::find_corner fast] min]]
+foreach {check corner} {max slow min fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s %s wns %.1f tns %.1f" $corner $check \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
+}
 close $report
 report_clock_skew -corner slow >> $timing_report
 report_clock_skew -corner fast -hold >> $timing_report

@@ -20,13 +20,15 @@ set macro_lefs [setting MACRO_LEFS [file join $platform_dir lef fakeram7_256x32.
 
 # liberty by corner; the SRAM has a typical view only, which the SDC derates
 proc corner_libs {corner} {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set folder [file join $::platform_dir lib NLDM]
   set libs {}
   foreach flavor $::vt_flavors {
     set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+    # the kit ships a second, later FF view of the RVT simple gates; the platform
+    # and synthesis take the first one, and so does the layout
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend libs {*}[glob [file join $folder asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      lappend libs [lindex [lsort [glob [file join $folder asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]] 0]
     }
   }
   set macro_default [file join $folder fakeram7_256x32.lib]
@@ -36,9 +38,18 @@ proc corner_libs {corner} {
 
 # fractional drives are barred as in the kit's own flow; plain flops and new gates
 # would undo the scan swap and the clock gating that synthesis chose
-proc read_libraries {corner} {
-  foreach lib [corner_libs $corner] {
-    read_liberty $lib
+proc read_libraries {args} {
+  if {[llength $args] > 1} {
+    define_corners {*}$args
+    foreach corner $args {
+      foreach lib [corner_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libs [lindex $args 0]] {
+      read_liberty $lib
+    }
   }
   set_dont_use [setting DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL*}]
 }
@@ -55,9 +66,9 @@ proc stage_file {stage extension} {
   return [file join $::stage_dir $stage.$extension]
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners slow}} {
   read_db [stage_file $stage odb]
-  read_libraries slow
+  read_libraries {*}$corners
 }
 
 proc save_stage {stage} {

@@ -1,0 +1,56 @@
+set design bp_engine
+source [file join [file dirname [info script]] .. lib setup.tcl]
+
+open_stage cts {slow fast}
+set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
+set ::clock_tree_built 1
+read_constraints $sdc
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M1-M5 -clock M2-M5
+
+set reports [file join $stage_dir reports]
+file mkdir $reports
+
+# global route
+# M1 carries the cell pins and rails, so only a tenth of it is offered; an
+# overflow stops the stage here, with the congestion report beside it
+set_global_routing_layer_adjustment M1 0.9
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [file join $reports route_congestion.rpt]
+
+# timing on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# antennas
+# the kit's technology LEF states no antenna rules, so this finds nothing
+# unless that changes; the router cures what it can at the end as well
+set antenna_report [file join $reports route_antenna.rpt]
+if {[check_antennas -report_file $antenna_report] > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed route
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 \
+  -output_drc [file join $reports route_drc.rpt] -verbose 1
+
+# fill
+# fillers only, since a decap cell put in after routing can break spacing to
+# wires; each threshold voltage needs its own, to continue its implant
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+save_stage route

@@ -47,3 +47,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - -
      - -
      - ``r03_function_signoff.rst``
+   * - R04
+     - ``sawfly_bp``
+     - placement
+     - 0 (+22.0 worst path)
+     - 0
+     - -
+     - 0 (trial)
+     - -
+     - die 518.7 x 322.2 um
+     - ``r04_top_place.rst``

@@ -22,11 +22,30 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)'
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
+# bounds of the clock tree, in ps, which the tree stage reads from the environment
+export CTS_ARGS := -max_skew 30 -max_slew 70
+
 # four-state simulation of a file list
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
 
+# reference for equivalence: the RTL as one flat module of word-level cells, with the
+# listed modules as boxes and the listed outputs taken off; OUT.boxes gets the boxes' ports
+# $(call equivalence_reference,TOP,OUT,RTL_FILES,LIBS,BLACKBOXES,REMOVED_PORTS)
+equivalence_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
+	$(addprefix --remove-port ,$(6)) --findings $(2).findings --threads $(THREADS) -o $(2) $(3)
+
+# job file of a level and a netlist, written into a working folder whose in/ holds the reference
+# $(call equivalence_job,DESIGN,WORK,NETLIST,HINTS,LIBS,BOX_LIBS,REMOVED_PORTS,CONSTANTS,WALL_SECONDS)
+equivalence_job = $(PYTHON) tools/equiv_job.py job --design $(1) --work $(2) --netlist $(3) --hints $(4) \
+	$(addprefix --lib ,$(5)) $(addprefix --box-library ,$(6)) $(addprefix --remove-port ,$(7)) \
+	$(addprefix --constant ,$(8)) --threads $(THREADS) --wall $(9)
+
 # equivalence of a netlist against the RTL, from a job file that also names
-# its thread count (threads) and report (report_json)
+# its thread count (threads) and report (report_json); run in the working folder
 # $(call equivalence,JOB)
 equivalence = $(EQUIV) --config $(1)
+
+# the verdict of a run, which passes on a proof alone
+# $(call equivalence_verdict,WORK)
+equivalence_verdict = $(PYTHON) tools/equiv_job.py verdict $(1)

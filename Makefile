@@ -131,11 +131,11 @@ sawfly_bp_MACRO_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(ENGINE_LEF)
 ENGINE_LEF := $(ENGINE_ABSTRACT)/bp_engine.lef
 ENGINE_LIB := $(ENGINE_ABSTRACT)/bp_engine.slow.lib
 bp_engine_VIEWS = $(bp_engine_MACRO_LEFS)
-sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB)
+sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB) $(ENGINE_ABSTRACT)/bp_engine.fast.lib
 
 # a stage reads its own script and every other script of its level that is not a stage
-NON_STAGE_SCRIPTS := image picture report abstract
-stage_scripts = $(wildcard flow/$(1)/$(2).tcl) $(filter-out $(patsubst %,flow/$(1)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS)),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
+NON_STAGE_SCRIPTS := image picture report abstract netlist
+stage_scripts = $(wildcard flow/$(1)/$(2).tcl) $(filter-out $(foreach folder,$(1) lib,$(patsubst %,flow/$(folder)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS))),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
 
 layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc \
 	PNR_DIR=$(BUILD)/$(1)/pnr RESULTS_DIR=$(BUILD)/$(1)/pnr PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -187,7 +187,7 @@ $(BUILD)/sawfly_bp/pnr/floorplan.sha: | $(ENGINE_LEF)
 bp_engine_PICTURE := flow/bp_engine/image.tcl
 sawfly_bp_PICTURE := flow/sawfly_bp/picture.tcl
 .PHONY: picture-bp_engine picture-sawfly_bp
-picture-%:
+picture-bp_engine picture-sawfly_bp: picture-%:
 	$(call layout_environment,$*) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $($*_PICTURE) \
 		> $(BUILD)/$*/pnr/picture.log 2>&1
 
@@ -228,6 +228,90 @@ signoff-bp_engine: bp_engine-final
 signoff-sawfly_bp: sawfly_bp-final | signoff-bp_engine
 	signoff run signoff/sawfly_bp.toml
 signoff: signoff-sawfly_bp
+
+# equivalence
+# each level's last netlist against its RTL: that of the last layout database written (or of
+# EQUIV_STAGE), else that of synthesis; equiv-LEVEL-synth takes the synthesis netlist whatever
+# layout exists. Nothing is built here, so a netlist older than the RTL fails rather than being
+# made anew
+EQUIV_WALL ?= 1200
+EQUIV_STAGE ?=
+EQUIV_ROOT = $(or $(realpath $(BUILD)),$(error equivalence: $(BUILD) does not exist))
+equiv_work = $(EQUIV_ROOT)/$(1)/equiv/$(2)
+last_database = $(if $(EQUIV_STAGE),$(BUILD)/$(1)/pnr/$(EQUIV_STAGE).odb,$(lastword $(wildcard \
+	$(foreach stage,$($(1)_STAGES),$(BUILD)/$(1)/pnr/$(stage).odb))))
+
+# the layout takes cells of every flavour
+EQUIV_LIBS = $(foreach VT,LVT RVT SLVT,$(call cell_libs,SS)) $(MACRO_LIBS_SLOW)
+
+bp_engine_DESIGN := designs/bp_engine.json
+sawfly_bp_DESIGN := design.json
+bp_engine_RTL = $(ENGINE_RTL)
+sawfly_bp_RTL = $(TOP_RTL)
+sawfly_bp_BOXES := bp_engine
+
+# the engine's timing view stands for its box where synthesis read it, so that the checker can
+# read the stages of synthesis, which name the engine
+sawfly_bp_BOX_LIBS = $(ENGINE_ABSTRACT_LIB)
+
+# after the scan swap the flops act as plain ones only with scan_en low; the engine's chain
+# outputs are left out of both designs, since stitching will change them
+bp_engine_SCAN_OUTPUTS := scan_out
+bp_engine_SCAN_HOLD := scan_en=0
+sawfly_bp_SCAN_HOLD := scan_en=0
+
+# $(call equiv_run,LEVEL,NAME,NETLIST,REMOVED_PORTS,CONSTANTS)
+define equiv_run
+	@test -f $(3) || { echo "equivalence: $(3) is missing"; exit 1; }
+	@echo "equivalence: $(1) against $(3), logs in $(call equiv_work,$(1),$(2))"
+	@$(call equivalence_reference,$(1),$(call equiv_work,$(1),$(2))/in/reference.v,$($(1)_RTL),$(EQUIV_LIBS),$($(1)_BOXES),$(4)) \
+		> $(call equiv_work,$(1),$(2))/reference.log 2>&1 || { tail -20 $(call equiv_work,$(1),$(2))/reference.log; exit 1; }
+	@$(call equivalence_job,$($(1)_DESIGN),$(call equiv_work,$(1),$(2)),$(3),$(BUILD)/$(1)/synth/stages,$(EQUIV_LIBS),$($(1)_BOX_LIBS),$(4),$(5),$(EQUIV_WALL))
+	@status=0; cd $(call equiv_work,$(1),$(2)) && timeout -k 60 $$(( $(EQUIV_WALL) + 120 )) $(call equivalence,job.yaml) \
+		> run.log 2>&1 || status=$$?; echo $$status > $(call equiv_work,$(1),$(2))/status
+endef
+
+# $(call equiv_fresh,LEVEL,NAME)
+equiv_fresh = rm -rf $(call equiv_work,$(1),$(2)) && mkdir -p $(call equiv_work,$(1),$(2))/in
+
+EQUIV_TARGETS := $(addprefix equiv-,$(LEVELS))
+.PHONY: equiv $(EQUIV_TARGETS) $(addsuffix -synth,$(EQUIV_TARGETS)) equiv-test
+equiv: $(EQUIV_TARGETS)
+
+# $(call equiv_synth,LEVEL)
+define equiv_synth
+	@$(call equiv_fresh,$(1),synth)
+	$(call equiv_run,$(1),synth,$(BUILD)/$(1)/synth/$(1).v)
+	@$(call equivalence_verdict,$(call equiv_work,$(1),synth))
+endef
+
+# a layout netlist is written from the database by the layout tool
+# $(call equiv_layout,LEVEL,STAGE)
+define equiv_layout
+	@test -f $(BUILD)/$(1)/pnr/$(2).odb || { echo "equivalence: $(BUILD)/$(1)/pnr/$(2).odb is missing"; exit 1; }
+	@$(call equiv_fresh,$(1),$(2))
+	@NETLIST_DATABASE=$(realpath $(BUILD)/$(1)/pnr/$(2).odb) NETLIST_OUT=$(call equiv_work,$(1),$(2))/layout.v \
+		$(call place_and_route,flow/lib/netlist.tcl,$(call equiv_work,$(1),$(2))/netlist.log) > /dev/null
+	$(call equiv_run,$(1),$(2),$(call equiv_work,$(1),$(2))/layout.v,$($(1)_SCAN_OUTPUTS),$($(1)_SCAN_HOLD))
+	@$(call equivalence_verdict,$(call equiv_work,$(1),$(2)))
+endef
+
+$(addsuffix -synth,$(EQUIV_TARGETS)): equiv-%-synth:
+	$(call equiv_synth,$*)
+
+$(EQUIV_TARGETS): equiv-%:
+	$(if $(call last_database,$*),$(call equiv_layout,$*,$(basename $(notdir $(call last_database,$*)))),$(call equiv_synth,$*))
+
+# the engine's synthesis netlist with one gate changed must fail
+EQUIV_TEST := $(BUILD)/bp_engine/equiv_test.v
+equiv-test: equiv-bp_engine-synth
+	sed '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(ENGINE_SYNTH)/bp_engine.v > $(EQUIV_TEST)
+	! cmp -s $(EQUIV_TEST) $(ENGINE_SYNTH)/bp_engine.v
+	@$(call equiv_fresh,bp_engine,test)
+	$(call equiv_run,bp_engine,test,$(EQUIV_TEST))
+	@$(call equivalence_verdict,$(call equiv_work,bp_engine,test)) --expect-difference
+	rm -f $(EQUIV_TEST)
+	@echo "equiv-test: PASS"
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -60,6 +60,8 @@ every testbench run in Verilator. Other targets:
 | `make bp_engine-abstract` | the engine's LEF and timing views for the top |
 | `make sim4` | every testbench run in the four-state simulator |
 | `make floorplan-check` | floorplan and scan targets of the placed levels |
+| `make equiv-bp_engine`, `make equiv-sawfly_bp` | equivalence of a level's last netlist with its RTL (`-synth` for the synthesis netlist) |
+| `make equiv-test` | the equivalence check must fail on a netlist with one gate changed |
 | `make early`, `make early-placed` | sign-off's early check on the netlists or placed levels |
 | `make signoff` | the whole sign-off of both levels |
 

@@ -17,30 +17,9 @@ set_routing_layers -signal M1-M7
 # instance name; a cell of no unit, such as a scan tie or an inverter that
 # synthesis left at the top, goes to the channel nearest the centre of what it
 # connects to
-proc channel_of_name {name} {
-  if {[regexp {^u_(north|south|west|east|hch|vch\d+_r\d+)_} $name -> channel]} {
-    return $channel
-  }
-  return ""
-}
-
 proc box_centre {box} {
   lassign $box x0 y0 x1 y1
   return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-}
-
-proc nearest_channel {boxes x y} {
-  set best ""
-  dict for {channel box} $boxes {
-    lassign $box x0 y0 x1 y1
-    set dx [expr {max($x0 - $x, 0, $x - $x1)}]
-    set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-    set distance [expr {hypot($dx, $dy)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $channel]
-    }
-  }
-  return [lindex $best 1]
 }
 
 proc neighbour_channel {inst assigned boxes} {
@@ -252,23 +231,21 @@ puts "place: [llength $stage1] pass-through bits placed beside their pins"
 global_placement -timing_driven -keep_resize_below_overflow 0 -density [setting PLACE_DENSITY 0.6]
 
 # repair and legalization
-# new buffers belong to no region, and the regions cover every row, so each
-# joins the channel nearest to where repair put it, which may be over an engine
-proc group_new_cells {boxes groups} {
-  set added 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set channel [nearest_channel $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    [dict get $groups $channel] addInst $inst
-    incr added
-  }
-  return $added
-}
-
+# timing repair moves the buffers of design repair too, so new cells join
+# their channels once both are done
+set existing [cell_names]
 estimate_parasitics -placement
 repair_design
-puts "place: [group_new_cells $boxes $groups] new cells joined their channels"
+set design_repair [dict remove [cell_names] {*}[dict keys $existing]]
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 10]
+
+lassign [place_new_cells $boxes $existing $design_repair] located connected
+puts "place: $located cells of repair or moved by it joined the channel where they stand"
+puts "place: $connected cells of timing repair over engines joined a channel of their neighbours"
+
 detailed_placement
 check_placement
 
@@ -280,61 +257,7 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
 
-proc channel_area {box} {
-  lassign $box x0 y0 x1 y1
-  set area 0
-  foreach row [[ord::get_db_block] getRows] {
-    set row_box [$row getBBox]
-    set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
-    set height [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
-    if {$width > 0 && $height > 0} {
-      set area [expr {$area + $width * $height}]
-    }
-  }
-  return $area
-}
-
-set table [dict create]
-dict for {channel box} $boxes {
-  dict set table $channel [dict create cells 0 area 0 wns 0.0 tns 0.0 ends 0]
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set box [$inst getBBox]
-  set channel [channel_of_point $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$channel eq ""} {
-    error "place: [$inst getName] lies outside every channel"
-  }
-  dict with table $channel {
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-  }
-  if {![$master isSequential]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
-    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-    if {$slack eq "" || $slack > 1e20} continue
-    dict with table $channel {
-      incr ends
-      set wns [expr {min($wns, $slack)}]
-      if {$slack < 0} {
-        set tns [expr {$tns + $slack}]
-      }
-    }
-  }
-}
-
-set channel_report [open [file join $reports_dir place_channels.rpt] w]
-puts $channel_report [format "%-8s %12s %7s %8s %6s %9s %11s" channel size_um cells util_pct ends wns_ps tns_ps]
-dict for {channel row} $table {
-  lassign [dict get $boxes $channel] x0 y0 x1 y1
-  set size [format "%.2fx%.2f" [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
-  set capacity [channel_area [dict get $boxes $channel]]
-  puts $channel_report [format "%-8s %12s %7d %8.1f %6d %9.1f %11.1f" $channel $size [dict get $row cells] \
-    [expr {100.0 * [dict get $row area] / $capacity}] [dict get $row ends] [dict get $row wns] [dict get $row tns]]
-}
-close $channel_report
+report_channels $boxes [file join $reports_dir place_channels.rpt]
 
 # congestion
 # a global route of the placed cells, reported and not kept

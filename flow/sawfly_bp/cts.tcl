@@ -1,0 +1,84 @@
+set design sawfly_bp
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source [file join [file dirname [info script]] channels.tcl]
+
+# setup is judged at the slow corner and hold at the fast one, in one session
+open_stage place {slow fast}
+set engine_lib [setting ENGINE_LIB [file join $flow_root build bp_engine abstract bp_engine.slow.lib]]
+read_liberty -corner slow $engine_lib
+read_liberty -corner fast [file join [file dirname $engine_lib] bp_engine.fast.lib]
+set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
+read_constraints $sdc
+set_routing_layers -signal M1-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set boxes [channel_boxes]
+set reports_dir [file join $stage_dir reports]
+file mkdir $reports_dir
+
+# the platform prices clock wires at 51 ohm/um, and the trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# clock trees
+# core_clk and apb_clk each pass their multiplexer, which test_mode holds, to
+# the channel flops and clock gates, and core_clk to the eight engine clock
+# pins as well; each engine pin is a sink whose insertion delay is the clock
+# tree path of the engine's view
+set existing [cell_names]
+clock_tree_synthesis {*}[setting CTS_ARGS {}] -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+read_constraints $sdc
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan enable tree
+# case analysis holds scan_en in the functional mode, and a constant net keeps
+# all its loads, so the limits are repaired with it free
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set located [cell_names]
+foreach name [dict keys $existing] {
+  dict unset located $name
+}
+
+# timing repair
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 10]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+
+lassign [place_new_cells $boxes $existing $located] tree connected
+puts "cts: $tree clock, repair and moved cells joined the channel where they stand"
+puts "cts: $connected cells of timing repair over engines joined a channel of their neighbours"
+detailed_placement
+check_placement
+
+save_stage cts
+
+# reports
+estimate_parasitics -placement
+set timing_report [file join $reports_dir cts_timing.rpt]
+set report [open $timing_report w]
+foreach {check corner} {max slow min fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s %s wns %.1f tns %.1f" $corner $check \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
+}
+close $report
+report_clock_skew -corner slow >> $timing_report
+report_clock_skew -corner fast -hold >> $timing_report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+report_channels $boxes [file join $reports_dir cts_channels.rpt]

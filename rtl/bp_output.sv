@@ -37,6 +37,12 @@ module bp_output (
   end
 
   // output fifo
+  // both next counts are formed ahead of fifo_read, which arrives late from m_vox_tready
+  logic [4:0] count_more;
+  logic [4:0] count_less;
+
+  assign count_more = count + {4'd0, result_valid};
+  assign count_less = count + {4'd0, result_valid} - 5'd1;
   assign fifo_read = count != 5'd0 && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
@@ -57,7 +63,11 @@ module bp_output (
       if (fifo_read) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {4'd0, result_valid} - {4'd0, fifo_read};
+      if (fifo_read) begin
+        count <= count_less;
+      end else begin
+        count <= count_more;
+      end
     end
   end
 

@@ -90,11 +90,22 @@ module bp_pop_control (
   end
 
   // output fifo words reserved from the pop until the read
+  // both next values are formed ahead of fifo_read, which arrives late from m_vox_tready
+  logic [4:0] reserved_more;
+  logic [4:0] reserved_less;
+
+  assign reserved_more = reserved + {4'd0, fire};
+  assign reserved_less = reserved + {4'd0, fire} - 5'd1;
+
   always_ff @(posedge clk) begin
     if (reset_local) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + {4'd0, fire} - {4'd0, fifo_read};
+      if (fifo_read) begin
+        reserved <= reserved_less;
+      end else begin
+        reserved <= reserved_more;
+      end
     end
   end
 

@@ -73,6 +73,12 @@ foreach {check corner} {max slow min fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
 }
 close $report
+source [file join [file dirname [info script]] .. lib metrics.tcl]
+write_metrics [file join $reports_dir cts_metrics.json] cts [dict create \
+  period_ps [get_property [get_clocks core_clk] period] \
+  wns_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+  tns_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
+  hold_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 report_clock_skew -corner slow >> $timing_report
 report_clock_skew -corner fast -hold >> $timing_report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

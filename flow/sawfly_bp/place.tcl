@@ -256,6 +256,11 @@ set report [file join $reports_dir place.rpt]
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
+source [file join [file dirname [info script]] .. lib metrics.tcl]
+write_metrics [file join $reports_dir place_metrics.json] place [dict create \
+  period_ps [get_property [get_clocks core_clk] period] \
+  wns_ps [sta::worst_slack -max] \
+  tns_ps [sta::total_negative_slack -max]]
 
 report_channels $boxes [file join $reports_dir place_channels.rpt]
 

@@ -200,6 +200,11 @@ report-bp_engine-%: $(BUILD)/bp_engine/pnr/%.odb
 gate-bp_engine-%: report-bp_engine-%
 	$(PYTHON) checks/flow_gate.py bp_engine $(BUILD)/bp_engine/pnr/reports/$*_metrics.json
 
+# the final stage writes its own metrics from extracted parasitics, which the
+# placement estimate of the report would overwrite
+gate-bp_engine-final: $(BUILD)/bp_engine/pnr/final.odb
+	$(PYTHON) checks/flow_gate.py bp_engine $(BUILD)/bp_engine/pnr/reports/final_metrics.json
+
 # floorplan and scan targets of each placed level
 .PHONY: floorplan-check
 floorplan-check:

@@ -11,12 +11,32 @@ set_routing_layers -signal M1-M5 -clock M2-M5
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# north SRAM clock drivers
+# the far end of each north pin channel is a fence for the cells that drive
+# the macro clock pins there: the clock gate before the tree is built, so that
+# the tree reaches it with a strong buffer, and the tree's own buffer after
+proc fence_clock_drivers {} {
+  set block [ord::get_db_block]
+  set fence [$block findGroup sram_clock]
+  foreach macro [get_cells -hierarchical *u_sram_a*u_macro] {
+    set net [get_nets -of_objects [get_pins -of_objects $macro -filter "name == clk"]]
+    set driver [$block findInst [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects $net -filter "direction == output"]]]]
+    if {[$driver getGroup] eq "NULL"} {
+      $fence addInst $driver
+    }
+  }
+  detailed_placement
+}
+fence_clock_drivers
+
 # clock tree
 # each SRAM clock pin sits behind its wrapper's clock gate, whose clock pin is
 # a sink of the register tree like any other gate. LVT buffers keep the
 # insertion delay short, because the derates turn a tenth of it into skew
 clock_tree_synthesis {*}[setting CTS_ARGS {}] -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+fence_clock_drivers
 
 # port budgets follow the tree, so the constraints are read again with it built
 set ::clock_tree_built 1

@@ -73,13 +73,15 @@ source [file join $flow_root flow lib tracks.tcl]
 # bank b takes column b from the west; in each column the low word's macro is
 # mirrored so that its pins face the high word's across a shared channel, half A
 # along the north edge and half B along the south edge; a wider core leaves
-# gaps between the columns rather than widen a channel past 13 um
+# gaps between the columns rather than widen a channel past 13 um. Two sites
+# stay free between neighbouring columns, because a column filled to its edge
+# leaves one bank's high macro 0.01 um from the next bank's low macro
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
 set macro_sites [expr {int(ceil($macro_width / $site_width))}]
 set column_sites [expr {$sites / 4}]
-set channel_sites [expr {min($column_sites - 2 * $macro_sites, int(13.0 / $site_width))}]
+set channel_sites [expr {min($column_sites - 2 * $macro_sites - 2, int(13.0 / $site_width))}]
 set column_lead [expr {($sites - 4 * $column_sites) / 2 + ($column_sites - 2 * $macro_sites - $channel_sites) / 2}]
 
 # the pins sit 0.06 um above a multiple of 0.528 um in the macro, so a macro
@@ -125,8 +127,16 @@ puts "floorplan: [tap_short_rows $tap_master $tap_distance] taps added in short 
 # the channels carry 150 macro pins each on M4, so no cell goes inside and hold
 # buffers for the macro inputs sit at the channel mouths; the keep-out stops
 # short of the end caps, which tap the channel rows, and takes the pattern's
-# inner taps out
+# inner taps out. The north macros' clock pins lie at the far end of their
+# channels, 43 um from the mouth, and a buffer at the mouth gave edges of up
+# to 65 ps into their 25 fF. The top rows of those channels are therefore a
+# fence instead, which the clock tree stage fills with the buffers that drive
+# these pins
 set tap_width [[$db findMaster $tap_master] getWidth]
+set clock_site_rows 4
+set clock_fence [odb::dbRegion_create $block sram_clock]
+$clock_fence setRegionType EXCLUSIVE
+odb::dbGroup_create $clock_fence sram_clock
 set keepouts {}
 dict for {name box} $channels {
   lassign $box x0 y0 x1 y1
@@ -143,8 +153,14 @@ dict for {name box} $channels {
   if {$row_x0 >= $row_x1} {
     error "floorplan: channel $name has no rows"
   }
-  set keepout [odb::dbBlockage_create $block [expr {$row_x0 + $tap_width}] [to_dbu $y0] \
-    [expr {$row_x1 - $tap_width}] [to_dbu $y1]]
+  set keepout_x0 [expr {$row_x0 + $tap_width}]
+  set keepout_x1 [expr {$row_x1 - $tap_width}]
+  set keepout_y1 [to_dbu $y1]
+  if {[string match a* $name]} {
+    set keepout_y1 [to_dbu [expr {$core_y1 - $clock_site_rows * $row_height}]]
+    odb::dbBox_create $clock_fence $keepout_x0 $keepout_y1 $keepout_x1 [to_dbu $core_y1]
+  }
+  set keepout [odb::dbBlockage_create $block $keepout_x0 [to_dbu $y0] $keepout_x1 $keepout_y1]
   lappend keepouts [$keepout getBBox]
 }
 foreach inst [$block getInsts] {

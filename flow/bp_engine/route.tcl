@@ -14,11 +14,14 @@ file mkdir $reports
 
 # global route
 # M1 carries the cell pins and rails, so only a tenth of it is offered; an
-# overflow stops the stage here, with the congestion report beside it
+# overflow stops the stage here, with the congestion report beside it. The
+# router writes that report only where routes stay over capacity, so an old
+# one is removed first
+set congestion_report [file join $reports route_congestion.rpt]
+file delete $congestion_report
 set_global_routing_layer_adjustment M1 0.9
 set_global_routing_layer_adjustment M2-M5 0.25
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file [file join $reports route_congestion.rpt]
+global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
 
 # timing on the global routes
 estimate_parasitics -global_routing
@@ -29,6 +32,12 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
+
+# the update routes only the nets that the repair touched, and its hold
+# buffers at the channel mouths left a track over capacity there, so every
+# net is routed again with the congestion rounds of a full route
+file delete $congestion_report
+global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
 
 # antennas
 # the kit's technology LEF states no antenna rules, so this finds nothing

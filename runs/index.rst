@@ -57,3 +57,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - -
      - die 518.7 x 322.2 um
      - ``r04_top_place.rst``
+   * - R05
+     - ``bp_engine``
+     - final (routed, GDS)
+     - +16.6 (sign-off +15.9)
+     - 0
+     - +14.3 (sign-off +12.7)
+     - 0
+     - 0
+     - 28,889 cells, 64.9%
+     - ``r05_engine_route.rst``

@@ -57,7 +57,7 @@ proc swap_scan_flops {enable_port tie_master group_size} {
 
     if {$count % $group_size == 0} {
       set index [expr {$count / $group_size}]
-      set tie_net [odb::dbNet_create $block "scan_tie_$index"]
+      set tie_net [odb::dbNet_create $block "scan_tie_net_$index"]
       lappend tie_nets $tie_net
       set tie_inst [odb::dbInst_create $block $tie "scan_tie_$index"]
       [$tie_inst findITerm L] connect $tie_net

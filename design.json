@@ -1,6 +1,7 @@
 {
   "top": "sawfly_bp",
   "files": [
+    "rtl/bp_check_enable.sv",
     "rtl/bp_sync.sv",
     "rtl/bp_clock_gate.sv",
     "rtl/bp_sram_256x32.sv",

@@ -1,6 +1,7 @@
 {
   "top": "bp_engine",
   "files": [
+    "rtl/bp_check_enable.sv",
     "rtl/bp_clock_gate.sv",
     "rtl/bp_sram_256x32.sv",
     "rtl/bp_row_memory.sv",

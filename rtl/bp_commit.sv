@@ -89,8 +89,17 @@ module bp_commit (
     end
   end
 
+  // assertions
+  logic checking;
+
+  bp_check_enable u_check (
+    .clk    (clk),
+    .reset  (reset_local),
+    .enable (checking)
+  );
+
   for (genvar e = 0; e < 8; e++) begin : check
-    busy_at_broadcast: assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !cfg_valid[e] || busy[e]);
+    busy_at_broadcast: assert property (@(posedge clk) disable iff (!checking || reset_local) !cfg_valid[e] || busy[e]);
   end
 
 endmodule

@@ -207,8 +207,18 @@ module bp_engine_ctrl #(
     end
   end
 
+
+  // assertions
+  logic checking;
+
+  bp_check_enable u_check (
+    .clk    (clk),
+    .reset  (rst),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       assert (reserved <= COUNT_BITS'(FIFO_DEPTH));
       assert (!(pop && reserved == '0));
       assert (!(cfg_valid && next_valid));

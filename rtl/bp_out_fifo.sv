@@ -75,8 +75,18 @@ module bp_out_fifo #(
     end
   end
 
+
+  // assertions
+  logic checking;
+
+  bp_check_enable u_check (
+    .clk    (clk),
+    .reset  (rst),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       assert (!(read && count == '0));
       assert (!(write && count == COUNT_BITS'(DEPTH)));
     end

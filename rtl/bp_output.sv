@@ -96,6 +96,15 @@ module bp_output (
     end
   end
 
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !(result_valid && !fifo_read && count == DEPTH[4:0]));
+  // assertions
+  logic checking;
+
+  bp_check_enable u_check (
+    .clk    (clk),
+    .reset  (reset_local),
+    .enable (checking)
+  );
+
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (!checking || reset_local) !(result_valid && !fifo_read && count == DEPTH[4:0]));
 
 endmodule

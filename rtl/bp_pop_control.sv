@@ -173,9 +173,18 @@ module bp_pop_control (
     end
   end
 
+  // assertions
+  logic checking;
+
+  bp_check_enable u_check (
+    .clk    (clk),
+    .reset  (reset_local),
+    .enable (checking)
+  );
+
   for (genvar e = 0; e < 8; e++) begin : check
-    credit_never_negative: assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !(credit[e] == 5'd0 && pop_now[e] && !report[e]));
-    pop_with_credit: assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !pop_now[e] || has_credit[e]);
+    credit_never_negative: assert property (@(posedge clk) disable iff (!checking || reset_local) !(credit[e] == 5'd0 && pop_now[e] && !report[e]));
+    pop_with_credit: assert property (@(posedge clk) disable iff (!checking || reset_local) !pop_now[e] || has_credit[e]);
   end
 
 endmodule

@@ -233,8 +233,18 @@ module bp_row_memory #(
     assign lane_low[lane] = data[31:0];
   end
 
+
+  // assertions
+  logic checking;
+
+  bp_check_enable u_check (
+    .clk    (clk),
+    .reset  (rst),
+    .enable (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       for (int half = 0; half < 2; half++) begin
         for (int index = 0; index < BANKS; index++) begin
           assert (!(macro_write[half][index] && macro_read[half][index]));

@@ -67,3 +67,23 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - 0
      - 28,889 cells, 64.9%
      - ``r05_engine_route.rst``
+   * - R06
+     - ``sawfly_bp``
+     - clock tree
+     - -28.3
+     - -185
+     - -74.6
+     - -
+     - -
+     - -
+     - ``r06_top_cts.rst``
+   * - R07
+     - ``bp_engine``
+     - whole sign-off
+     - +15.9
+     - 0
+     - +12.7
+     - 0
+     - 3 markers
+     - -
+     - ``r07_engine_signoff.rst``

@@ -80,7 +80,8 @@ says so.
        the 320 ps input budget.
      - serious
      - Stage 1 is not gated; stage 2 is gated by the registered stage 1 valid.
-     - sign-off setup at every gate enable, mode func, SS (not run yet)
+     - sign-off setup at every gate enable, mode func, SS: met in the engine
+       (whole run); the top's gates not yet judged
    * - R10
      - The engine's IR run fed its straps along their length and missed the
        drop between the top's landings.
@@ -92,7 +93,9 @@ says so.
      - Macro pin channels under 14 um get no taps, yet need hold buffers.
      - minor
      - Placement blockages over the pin channels; hold buffers at their mouths.
-     - ``signoff run --early`` on the placed engine, floorplan check in CI
+     - ``signoff run --early`` on the placed engine and the floorplan check,
+       both in CI and passing; sign-off's placement check on the routed
+       engine passes (farthest tap 12.4 um)
    * - R12
      - In shift, a chain step from the APB tree to the core tree misses hold by
        about 80 ps.

@@ -10,27 +10,34 @@ carries a 1,024-bit pass-through bus across the die. The block is implemented
 on ASAP7 at 1.4 GHz (714 ps) at the SS corner, as a top level holding eight
 copies of one hardened engine.
 
-![placed engine](runs/bp_engine_place.png)
+![routed engine](runs/bp_engine_final.png)
 
-The block is **not signed off**. Both levels are synthesized and placed; clock
-trees, routing, GDS and a whole sign-off run are still to come.
+The block is **not signed off**. The engine is routed with a GDS and has had a
+whole sign-off run, which failed on items listed in `signoff/pending` and in
+run R07. The top is placed and has a clock tree, which misses hold at FF; it
+is not routed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 714 ps | engine placed: WNS +42.8 ps (ideal clocks); top: see below | R02 |
+| core clock, setup at SS | 714 ps | engine routed: +16.6 ps (sign-off +15.9 ps); top after the tree: -28.3 ps | R05, R07, R06 |
+| hold at FF | met | engine +14.3 ps (sign-off +12.7 ps); top after the tree -74.6 ps | R05, R07, R06 |
 | throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R03 |
-| cells per engine | about 34,000 | 21,921 after synthesis | R01 |
-| cells in the top | about 30,000 | 35,334 after synthesis | R01 |
-| SLVT share | at most 28% per level | engine 5.5% placed, top 0% synthesized | R01, R02 |
-| engine utilization | 63% | 63.8% placed | R02 |
-| outline and channels | about 1.6:1, channels at most 12 um | see the top placement record | |
-| hold at FF | met | not run | |
-| static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass | R03 |
+| cells per engine | about 34,000 | 21,921 after synthesis, 28,889 routed | R01, R05 |
+| cells in the top | about 30,000 | 35,074 after synthesis | R01 |
+| SLVT share | at most 28% per level | engine 4.3% routed, top 17% placed | R05, R04 |
+| engine utilization | 63% | 63.8% placed, 64.9% routed | R02, R05 |
+| outline, channels | about 1.6:1, at most 12 um | 518.7 x 322.2 um (1.61:1), widest channel 12.00 um | R04 |
+| edges, macro orientation, layers | as specified | floorplan check passes at both levels | R02, R04 |
+| static IR drop | at most 3% per rail | not run to a figure (R07 stopped before it) | R07 |
+| DRC and LVS | no error beyond a stock block's | engine: LVS passes, 3 DRC markers | R07 |
+| sign-off | SIGNOFF PASS at both levels | engine FAIL (18 checks passed), top not run | R07 |
 
-The run records are in `runs/`, the open items in `signoff/pending`.
+The run records are in `runs/`, the open items in `signoff/pending`. Other open
+work: the scan chains are not stitched (flops are scan cells with SI tied low),
+the top is not routed, and the engine's IR run with its sources at the top's
+M6 landings has not run.
 
 ## Documents
 
@@ -58,6 +65,8 @@ every testbench run in Verilator. Other targets:
 | `make synth` | synthesis of both levels at the SS corner |
 | `make bp_engine-place`, `make sawfly_bp-place` | floorplan and placement of a level |
 | `make bp_engine-abstract` | the engine's LEF and timing views for the top |
+| `make bp_engine-final` | the engine to its routed database, netlist, SPEF and GDS |
+| `make sawfly_bp-cts` | the top to its clock tree, from the engine's abstract |
 | `make sim4` | every testbench run in the four-state simulator |
 | `make floorplan-check` | floorplan and scan targets of the placed levels |
 | `make equiv-bp_engine`, `make equiv-sawfly_bp` | equivalence of a level's last netlist with its RTL (`-synth` for the synthesis netlist) |

@@ -37,7 +37,10 @@ for example::
 
 Sign-off also holds the port registers within 30 ps of the mean. The next fix
 is a tree that balances the port registers on their own branches to the mean
-arrival, instead of buffering each of about 2,500 port bits. Setup is within
-5% of the period. The top is listed under ``sawfly_bp:slack`` in
+arrival, instead of buffering each of about 2,500 port bits. A rebuild of both levels
+from a clean checkout (CI's script, after the scan tie nets were renamed in the
+engine) gave setup -33.6 ps (TNS -1.30 ns) at SS and hold -67.6 ps (TNS
+-13.2 ns) at FF, so the figures move by a few picoseconds with the engine's
+abstract. Setup is within 5% of the period in both. The top is listed under ``sawfly_bp:slack`` in
 ``signoff/pending``. Routing, GDS and the whole sign-off of the top are not
 done.

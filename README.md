@@ -21,8 +21,8 @@ is not routed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 714 ps | engine routed: +16.6 ps (sign-off +15.9 ps); top after the tree: -28.3 ps | R05, R07, R06 |
-| hold at FF | met | engine +14.3 ps (sign-off +12.7 ps); top after the tree -74.6 ps | R05, R07, R06 |
+| core clock, setup at SS | 714 ps | engine routed: +16.6 ps (sign-off +15.9 ps); top after the tree: -33.6 ps (-28.3 ps in R06) | R05, R07, R06 |
+| hold at FF | met | engine +14.3 ps (sign-off +12.7 ps); top after the tree -67.6 ps (-74.6 ps in R06) | R05, R07, R06 |
 | throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R03 |
 | cells per engine | about 34,000 | 21,921 after synthesis, 28,889 routed | R01, R05 |
 | cells in the top | about 30,000 | 35,074 after synthesis | R01 |
@@ -38,6 +38,10 @@ The run records are in `runs/`, the open items in `signoff/pending`. Other open
 work: the scan chains are not stitched (flops are scan cells with SI tied low),
 the top is not routed, and the engine's IR run with its sources at the top's
 M6 landings has not run.
+
+The figures in parentheses are from the recorded run; the others are from a
+rebuild of the committed files from a clean checkout by `.ci/run`, which
+passes (13 steps, about 11 minutes).
 
 ## Documents
 

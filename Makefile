@@ -135,7 +135,7 @@ sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB) $(ENGINE_ABSTRACT)/bp_en
 
 # a stage reads its own script and every other script of its level that is not a stage
 NON_STAGE_SCRIPTS := image picture report abstract netlist
-stage_scripts = $(wildcard flow/$(1)/$(2).tcl) $(filter-out $(foreach folder,$(1) lib,$(patsubst %,flow/$(folder)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS))),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
+stage_scripts = $(wildcard flow/$(1)/$(2).tcl flow/lib/$(2).tcl) $(filter-out $(foreach folder,$(1) lib,$(patsubst %,flow/$(folder)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS))),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
 
 layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc \
 	PNR_DIR=$(BUILD)/$(1)/pnr RESULTS_DIR=$(BUILD)/$(1)/pnr PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -87,3 +87,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - 3 markers
      - -
      - ``r07_engine_signoff.rst``
+   * - R08
+     - ``bp_engine``
+     - whole sign-off
+     - +15.9
+     - 0
+     - +12.7
+     - 0
+     - 3 markers
+     - die 16,274 um2, 78.2 mW
+     - ``r08_engine_signoff.rst``

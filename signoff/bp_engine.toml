@@ -40,3 +40,19 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan cells after the floorplan; until the chains are stitched, each SI is tied low and the scan outputs stay as the RTL ties them"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low until the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in", "test_mode"]
+reason = "the scan inputs and test_mode reach no flop until the chains are stitched; test_mode selects the clock multiplexers at the top only"

@@ -35,3 +35,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan cells after the floorplan; until the chains are stitched, each SI is tied low and the scan outputs stay as the RTL ties them"

@@ -12,9 +12,9 @@ copies of one hardened engine.
 
 ![routed engine](runs/bp_engine_final.png)
 
-The block is **not signed off**. The engine is routed with a GDS and has had a
-whole sign-off run, which failed on items listed in `signoff/pending` and in
-run R07. The top is placed and has a clock tree, which misses hold at FF; it
+The block is **not signed off**. The engine is routed with a GDS; its whole
+sign-off passes every check but DRC (three via markers) and the record, both
+listed in `signoff/pending` (runs R07 and R08). The top is placed and has a clock tree, which misses hold at FF; it
 is not routed.
 
 ## Targets and results
@@ -30,9 +30,9 @@ is not routed.
 | engine utilization | 63% | 63.8% placed, 64.9% routed | R02, R05 |
 | outline, channels | about 1.6:1, at most 12 um | 518.7 x 322.2 um (1.61:1), widest channel 12.00 um | R04 |
 | edges, macro orientation, layers | as specified | floorplan check passes at both levels | R02, R04 |
-| static IR drop | at most 3% per rail | not run to a figure (R07 stopped before it) | R07 |
-| DRC and LVS | no error beyond a stock block's | engine: LVS passes, 3 DRC markers | R07 |
-| sign-off | SIGNOFF PASS at both levels | engine FAIL (18 checks passed), top not run | R07 |
+| static IR drop | at most 3% per rail (engine 1.0%) | engine passes its 1.0% fed over its M5 pins; top not run | R08 |
+| DRC and LVS | no error beyond a stock block's | engine: LVS passes, 3 DRC markers | R08 |
+| sign-off | SIGNOFF PASS at both levels | engine: all but DRC and record pass; top not run | R08 |
 
 The run records are in `runs/`, the open items in `signoff/pending`. Other open
 work: the scan chains are not stitched (flops are scan cells with SI tied low),

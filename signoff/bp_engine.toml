@@ -45,14 +45,9 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan cells after the floorplan; until the chains are stitched, each SI is tied low and the scan outputs stay as the RTL ties them"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the chains are stitched after placement"
+reason = "the flops are swapped for scan cells after the floorplan and stitched into four chains by location after global placement; the RTL ties the scan outputs low and leaves the scan inputs unread"
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in", "test_mode"]
-reason = "the scan inputs and test_mode reach no flop until the chains are stitched; test_mode selects the clock multiplexers at the top only"
+names = ["test_mode"]
+reason = "test_mode selects the clock multiplexers at the top only; the engine's clock gates take scan_en on their test enable"

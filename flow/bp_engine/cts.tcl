@@ -58,7 +58,11 @@ detailed_placement
 # block alone, and the 50 ps hold of the SRAM inputs is in their views
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
+
+# shift paths share the functional tree, so hold is repaired with scan_en free
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect

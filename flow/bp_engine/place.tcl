@@ -1,5 +1,6 @@
 set design bp_engine
 source [file join [file dirname [info script]] .. lib setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
 
 open_stage scan
 read_constraints [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
@@ -37,6 +38,37 @@ set density [expr {min(0.90, $cell_area / $open_area + [setting PLACE_DENSITY_AD
 puts [format "place: cells %.1f um2 in %.1f um2 of open rows, density %.3f" $cell_area $open_area $density]
 
 global_placement -timing_driven -density $density
+
+# scan chains
+# four chains cut from one serpentine over the placed flops, each from its scan
+# input to its scan output
+set chain_count 4
+set band [to_dbu [setting SCAN_BAND 10.0]]
+set order [keep_stages_together [serpentine_order [scan_flops] $band]]
+set chains {}
+set index 0
+foreach part [split_even $order $chain_count] {
+  set scan_in "scan_in\[$index\]"
+  set scan_out "scan_out\[$index\]"
+  set in_net [[$block findBTerm $scan_in] getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_net_$index"]
+    [$block findBTerm $scan_in] connect $in_net
+  }
+  detach_port $scan_out
+  attach_port $scan_out [stitch_flops $part $in_net]
+  lappend chains [dict create index $index scan_in $scan_in scan_out $scan_out length [llength $part] \
+    inverting [expr {[llength $part] % 2 ? "true" : "false"}] elements [chain_elements $part]]
+  incr index
+}
+puts "scan: [remove_idle_ties] tie cells removed"
+lassign [chain_balance $chains] shortest longest spread
+puts [format "scan: %d chains of %d to %d flops, spread %.1f%%" $chain_count $shortest $longest [expr {100 * $spread}]]
+if {$spread > 0.10} {
+  error "scan: chains differ by more than 10%"
+}
+file mkdir [file join $stage_dir reports]
+write_chain_report [file join $stage_dir reports scan_chains.json] $design clk $chains
 
 # electrical repair
 estimate_parasitics -placement

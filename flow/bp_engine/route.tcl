@@ -27,7 +27,9 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $congest
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

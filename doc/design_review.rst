@@ -52,7 +52,7 @@ says so.
        controller and pushed a word that the cleared controller counted.
      - serious
      - Every unit takes the core reset through three register stages; the
-       reset is stretched to 32 cycles; the stream readies open after it.
+       reset is stretched to 64 cycles; the stream readies open after it.
      - runs ``reset_min`` and ``reset_core``; credit assertions in the pop
        controller
    * - R6

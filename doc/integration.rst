@@ -64,7 +64,7 @@ Clocks and resets
 Both resets are asynchronous at the pins and synchronized inside. ``rst_n``
 must be low for at least 4 ``clk`` cycles and ``presetn`` for at least 4
 ``pclk`` cycles. Either may be asserted alone. The streams stay closed until
-the core reset's stretch has ended, about 38 core cycles after ``rst_n`` rises.
+the core reset's stretch has ended, about 70 core cycles after ``rst_n`` rises.
 
 Port timing
 -----------

@@ -462,7 +462,7 @@ commit request::
 
    sync1 <= rst_n
    sync2 <= sync1
-   count <= !sync2 ? 31 : (count != 0 ? count - 1 : 0)
+   count <= !sync2 ? 63 : (count != 0 ? count - 1 : 0)
    root  <= !sync2 || count != 0 || (root && req_sync)
    d1    <= root
    d2    <= d1
@@ -596,16 +596,21 @@ in the west ring and then stretched. Clock-gate enables are forced on while
 their domain is in reset, so that gated registers see the reset. The shadow
 and the pass-through stages are the exceptions.
 
-Core. The stretched core reset stays asserted for 32 cycles after the
+Core. The stretched core reset stays asserted for 64 cycles after the
 synchronized ``rst_n`` is released, and beyond that until the core sees the
-commit request low. It then reaches every core unit (ingest, configuration,
-pop controller, channel stages, east ring and the engines' port registers)
-through exactly three register stages, so that every unit leaves reset in the
-same cycle. A core reset clears every set, credit, FIFO and pipeline in the
-core and the engines and marks both halves of every engine free (half A
-active). It cancels a commit in flight: the core's reset is seen in the APB
-domain, which drops the request and sets ``STATUS.CORE_RESET``. The host then
-commits every set again and resends the rows.
+commit request low. The length covers a commit request that is unknown at
+power-on. The APB domain drops it at most three ``pclk`` periods (30 ns) after
+the core's ``root`` register rises, and the core's synchronizer brings it to
+``root`` at most 46 cycles after that rise, whereas with ``rst_n`` at its
+minimum the stretch ends 67 cycles (47.8 ns) after it, a margin of 21 cycles
+(15 ns). The stretched reset then reaches every core unit (ingest,
+configuration, pop controller, channel stages, east ring and the engines' port
+registers) through exactly three register stages, so that every unit leaves
+reset in the same cycle. A core reset clears every set, credit, FIFO and
+pipeline in the core and the engines and marks both halves of every engine free
+(half A active). It cancels a commit in flight: the core's reset is seen in the
+APB domain, which drops the request and sets ``STATUS.CORE_RESET``. The host
+then commits every set again and resends the rows.
 
 APB. The stretched APB reset stays asserted for 4 ``pclk`` cycles after the
 synchronized ``presetn`` is released, and beyond that until the APB domain sees

@@ -8,7 +8,7 @@ from model.arith import (MASK, contribution, interpolate, read_cycles,
 ENGINES = 8
 FIFO_DEPTH = 24
 OUTPUT_DEPTH = 16
-CORE_STRETCH = 31
+CORE_STRETCH = 63
 APB_STRETCH = 3
 ALL_BUSY = (1 << ENGINES + 1) - 1
 POP_BUSY = 1 << ENGINES

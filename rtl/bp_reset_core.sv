@@ -7,7 +7,7 @@ module bp_reset_core (
 );
 
   logic       released;
-  logic [4:0] count;
+  logic [5:0] count;
   logic       stage1;
   logic       stage2;
 
@@ -20,16 +20,18 @@ module bp_reset_core (
   );
 
   // stretch, then hold while a commit request is still up
+  // the stretch outlasts three pclk periods, so that a request left unknown at power-on
+  // has been dropped by the apb side, which sees this root, before the root looks at it
   always_ff @(posedge clk) begin
     if (!released) begin
-      count <= 5'd31;
-    end else if (count != 5'd0) begin
-      count <= count - 5'd1;
+      count <= 6'd63;
+    end else if (count != 6'd0) begin
+      count <= count - 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    root <= !released || count != 5'd0 || (root && request_sync);
+    root <= !released || count != 6'd0 || (root && request_sync);
   end
 
   // distribution, each unit adds its own third stage

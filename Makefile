@@ -131,7 +131,9 @@ sawfly_bp_MACRO_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(ENGINE_LEF)
 ENGINE_LEF := $(ENGINE_ABSTRACT)/bp_engine.lef
 ENGINE_LIB := $(ENGINE_ABSTRACT)/bp_engine.slow.lib
 bp_engine_VIEWS = $(bp_engine_MACRO_LEFS)
-sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB) $(ENGINE_ABSTRACT)/bp_engine.fast.lib
+sawfly_bp_MACRO_GDS = $(BUILD)/bp_engine/pnr/final.gds
+sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB) $(ENGINE_ABSTRACT)/bp_engine.fast.lib \
+	$(BUILD)/bp_engine/pnr/reports/scan_chains.json $(sawfly_bp_MACRO_GDS)
 
 # a stage reads its own script and every other script of its level that is not a stage
 NON_STAGE_SCRIPTS := image picture report abstract netlist
@@ -141,7 +143,7 @@ layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc 
 	PNR_DIR=$(BUILD)/$(1)/pnr RESULTS_DIR=$(BUILD)/$(1)/pnr PLATFORM_DIR=$(PLATFORM_DIR) \
 	MACRO_LEFS='$($(1)_MACRO_LEFS)' MACRO_LIBS_SLOW='$(MACRO_LIBS_SLOW)' \
 	MACRO_LIBS_TYPICAL='$(MACRO_LIBS_TYPICAL)' MACRO_LIBS_FAST='$(MACRO_LIBS_FAST)' \
-	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) THREADS=$(THREADS) NUM_CORES=$(THREADS)
+	ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB) MACRO_GDS='$($(1)_MACRO_GDS)' THREADS=$(THREADS) NUM_CORES=$(THREADS)
 
 # $(call layout_stage,LEVEL,STAGE,INPUT)
 define layout_stage
@@ -344,7 +346,9 @@ sim4:
 		then echo "$$run pass"; else echo "$$run FAIL"; failed=$$((failed + 1)); fi; done; \
 		test $$failed -eq 0
 
+
 clean:
 	rm -rf $(BUILD)/bp_engine $(BUILD)/sawfly_bp $(MACRO_DIR)
+
 
 FORCE:

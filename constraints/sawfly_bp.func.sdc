@@ -85,3 +85,8 @@ set_input_delay {*}$core_outside -max 143 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 143 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# with scan_en held low no register takes its scan input, as equivalence with scan_en at 0 shows,
+# so the scan inputs start no functional path; they cross the die to the engines' chains and are
+# timed for setup in shift mode
+set_false_path -setup -from [get_ports scan_in*]

@@ -40,4 +40,9 @@ output_ns = [0.0, 2.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan cells after the floorplan; until the chains are stitched, each SI is tied low and the scan outputs stay as the RTL ties them"
+reason = "the flops are swapped for scan cells after the floorplan and stitched after global placement into sixteen chains, each through two engine chains, lockup latches and a share of the top's flops; the RTL joins only the engine chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of one clock tree for half a cycle where a chain passes from an engine's tree to the top's, or from the core tree to the APB tree"

@@ -40,9 +40,12 @@ def main():
         return 1
     top = tops[0]
 
-    # cell layouts fill the placeholders of the same name
+    # cell layouts fill the placeholders of the same name; a macro's GDS holds
+    # the kit's cells again, and the copies that the kit's GDS already gave are skipped
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, gds_options)
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()

@@ -141,13 +141,17 @@ proc keep_stages_together {order} {
   return $result
 }
 
-# split into parts whose sizes differ by one at most
+# split into parts whose sizes differ by one at most; a cut never falls
+# between the two stages of a synchronizer
 proc split_even {items parts} {
   set count [llength $items]
   set result {}
   set start 0
   for {set part 0} {$part < $parts} {incr part} {
     set end [expr {($part + 1) * $count / $parts}]
+    if {$end < $count && [string match *sync_stage1* [[lindex $items [expr {$end - 1}]] getName]]} {
+      incr end
+    }
     lappend result [lrange $items $start [expr {$end - 1}]]
     set start $end
   }

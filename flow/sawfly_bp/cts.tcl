@@ -52,7 +52,12 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 10]
+
+# shift paths and the lockup latches share the functional trees, so hold is
+# repaired with scan_en free
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+set_case_analysis 0 [get_ports scan_en]
 
 lassign [place_new_cells $boxes $existing $located] tree connected
 puts "cts: $tree clock, repair and moved cells joined the channel where they stand"

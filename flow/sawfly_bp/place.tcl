@@ -1,6 +1,8 @@
 set design sawfly_bp
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 open_stage floorplan
 read_liberty [setting ENGINE_LIB [file join $flow_root build bp_engine abstract bp_engine.slow.lib]]
@@ -229,6 +231,17 @@ puts "place: [llength $stage1] pass-through bits placed beside their pins"
 # the placer's own buffering would leave new cells outside every region, so
 # it keeps the netlist and repair follows
 global_placement -timing_driven -keep_resize_below_overflow 0 -density [setting PLACE_DENSITY 0.6]
+
+# scan chains
+set engine_report [setting ENGINE_SCAN_CHAINS [file join $flow_root build bp_engine pnr reports scan_chains.json]]
+lassign [stitch_top_chains 16 [to_dbu [setting SCAN_BAND 20.0]] $engine_report \
+  [file join $reports_dir scan_chains.json]] chains latches
+puts "scan: [remove_idle_ties] tie cells removed, $latches lockup latches"
+lassign [chain_balance $chains] shortest longest spread
+puts [format "scan: 16 chains of %d to %d flops, spread %.1f%%" $shortest $longest [expr {100 * $spread}]]
+if {$spread > 0.10} {
+  error "scan: chains differ by more than 10%"
+}
 
 # repair and legalization
 # timing repair moves the buffers of design repair too, so new cells join

@@ -1,0 +1,64 @@
+set design sawfly_bp
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source [file join [file dirname [info script]] channels.tcl]
+
+open_stage cts {slow fast}
+set engine_lib [setting ENGINE_LIB [file join $flow_root build bp_engine abstract bp_engine.slow.lib]]
+read_liberty -corner slow $engine_lib
+read_liberty -corner fast [file join [file dirname $engine_lib] bp_engine.fast.lib]
+set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
+set ::clock_tree_built 1
+read_constraints $sdc
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M1-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set boxes [channel_boxes]
+set reports [file join $stage_dir reports]
+file mkdir $reports
+
+# global route
+# M8 and M9 carry only the supply mesh. The report is written only where
+# routes stay over capacity, so an old one is removed first
+set congestion_report [file join $reports route_congestion.rpt]
+file delete $congestion_report
+set_global_routing_layer_adjustment M1 0.9
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
+
+# timing on the global routes
+estimate_parasitics -global_routing
+set existing [cell_names]
+global_route -start_incremental
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+set_case_analysis 0 [get_ports scan_en]
+lassign [place_new_cells $boxes $existing {}] moved connected
+puts "route: $moved moved cells and $connected new cells of repair joined a channel"
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# antennas
+set antenna_report [file join $reports route_antenna.rpt]
+if {[check_antennas -report_file $antenna_report] > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed route
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  -output_drc [file join $reports route_drc.rpt] -verbose 1
+
+# fill
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+save_stage route

@@ -49,3 +49,13 @@ equivalence = $(EQUIV) --config $(1)
 # the verdict of a run, which passes on a proof alone
 # $(call equivalence_verdict,WORK)
 equivalence_verdict = $(PYTHON) tools/equiv_job.py verdict $(1)
+
+# four-state simulation of a routed netlist, whose cells run without their timing
+# $(call simulate_netlist,FILE_LIST,TOP,SEED)
+simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) -nospecify --timescale 1ns/1ps
+
+# the same in two states from random register values, built in BUILD_DIR; far faster on a large netlist
+# $(call simulate_netlist_two_state,FILE_LIST,TOP,SEED,BUILD_DIR)
+simulate_netlist_two_state = $(SIM) verilate --binary --timing --x-initial unique --x-assign unique -Wno-fatal \
+	-j $(THREADS) --threads $(THREADS) --timescale 1ns/1ps -f $(1) --top-module $(2) -Mdir $(4) -o $(2) \
+	&& $(4)/$(2) +verilator+seed+$(3) +verilator+rand+reset+2

@@ -54,7 +54,7 @@ equivalence_verdict = $(PYTHON) tools/equiv_job.py verdict $(1)
 # $(call simulate_netlist,FILE_LIST,TOP,SEED)
 simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) -nospecify --timescale 1ns/1ps
 
-# the same in two states from random register values, built in BUILD_DIR; far faster on a large netlist
+# the same in two states from random register values, built in BUILD_DIR
 # $(call simulate_netlist_two_state,FILE_LIST,TOP,SEED,BUILD_DIR)
 simulate_netlist_two_state = $(SIM) verilate --binary --timing --x-initial unique --x-assign unique -Wno-fatal \
 	-j $(THREADS) --threads $(THREADS) --timescale 1ns/1ps -f $(1) --top-module $(2) -Mdir $(4) -o $(2) \

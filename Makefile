@@ -261,9 +261,10 @@ sawfly_bp_BOXES := bp_engine
 # read the stages of synthesis, which name the engine
 sawfly_bp_BOX_LIBS = $(ENGINE_ABSTRACT_LIB)
 
-# after the scan swap the flops act as plain ones only with scan_en low; the engine's chain
-# outputs are left out of both designs, since stitching will change them
+# after the scan swap the flops act as plain ones only with scan_en low; the chain outputs
+# are left out of both designs, since stitching after placement drives them anew
 bp_engine_SCAN_OUTPUTS := scan_out
+sawfly_bp_SCAN_OUTPUTS := scan_out
 bp_engine_SCAN_HOLD := scan_en=0
 sawfly_bp_SCAN_HOLD := scan_en=0
 
@@ -346,6 +347,7 @@ sim4:
 		then echo "$$run pass"; else echo "$$run FAIL"; failed=$$((failed + 1)); fi; done; \
 		test $$failed -eq 0
 
+include checks/scan.mk
 
 clean:
 	rm -rf $(BUILD)/bp_engine $(BUILD)/sawfly_bp $(MACRO_DIR)

@@ -348,6 +348,7 @@ sim4:
 		test $$failed -eq 0
 
 include checks/scan.mk
+include checks/xcheck.mk
 
 clean:
 	rm -rf $(BUILD)/bp_engine $(BUILD)/sawfly_bp $(MACRO_DIR)

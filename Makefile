@@ -347,6 +347,14 @@ sim4:
 		then echo "$$run pass"; else echo "$$run FAIL"; failed=$$((failed + 1)); fi; done; \
 		test $$failed -eq 0
 
+# engine supply landings
+# the engine's sign-off feeds its supplies where the top's M6 stripes land on its straps; nothing is
+# built here, so a missing floorplan fails
+.PHONY: engine-landings
+engine-landings:
+	$(PYTHON) flow/sawfly_bp/engine_landings.py $(BUILD)/sawfly_bp/pnr/floorplan.def --lef $(ENGINE_LEF) \
+		--out signoff/bp_engine.sources.toml
+
 include checks/scan.mk
 include checks/xcheck.mk
 

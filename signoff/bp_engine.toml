@@ -1,4 +1,4 @@
-include = "signoff/bp_engine.limits.toml"
+include = ["signoff/bp_engine.limits.toml", "signoff/bp_engine.sources.toml"]
 design = "designs/bp_engine.json"
 
 [files]

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. lib setup.tcl]
 open_stage place {slow fast}
 set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
 read_constraints $sdc
-set_routing_layers -signal M1-M5 -clock M2-M5
+set_routing_layers -signal M2-M5 -clock M2-M5
 
 # the platform prices clock wires at 51 ohm/um, and the trunks run on M5 at 19
 set_wire_rc -clock -layer M5

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 
 open_stage scan
 read_constraints [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
-set_routing_layers -signal M1-M5 -clock M2-M5
+set_routing_layers -signal M2-M5 -clock M2-M5
 
 set block [ord::get_db_block]
 

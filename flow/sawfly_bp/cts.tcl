@@ -9,7 +9,7 @@ read_liberty -corner slow $engine_lib
 read_liberty -corner fast [file join [file dirname $engine_lib] bp_engine.fast.lib]
 set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
 read_constraints $sdc
-set_routing_layers -signal M1-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 set block [ord::get_db_block]
 set boxes [channel_boxes]

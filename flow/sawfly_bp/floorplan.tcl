@@ -285,6 +285,6 @@ define_pdn_grid -name engines -macro -cells [$engine_master getName] \
 add_pdn_connect -grid engines -layers {M5 M6}
 pdngen
 
-set_routing_layers -signal M1-M7
+set_routing_layers -signal M2-M7
 
 save_stage floorplan

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set boxes [channel_boxes]
 set reports_dir [file join $stage_dir reports]
 file mkdir $reports_dir
-set_routing_layers -signal M1-M7
+set_routing_layers -signal M2-M7
 
 # channel regions
 # each unit is held to the channel that the region table gives it by its

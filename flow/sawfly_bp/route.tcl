@@ -11,7 +11,10 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M1-M7 -clock M2-M7
+# M1 holds the cell pins and rails only. A router wire on it that crosses a pin
+# at its gate contact leaves the via0 inside wider metal, which the kit's deck
+# forbids (V0.M1.AUX.3) and the router's rules do not cover
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 set block [ord::get_db_block]
 set boxes [channel_boxes]
@@ -23,7 +26,6 @@ file mkdir $reports
 # routes stay over capacity, so an old one is removed first
 set congestion_report [file join $reports route_congestion.rpt]
 file delete $congestion_report
-set_global_routing_layer_adjustment M1 0.9
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
 
@@ -49,7 +51,7 @@ if {[check_antennas -report_file $antenna_report] > 0} {
 }
 
 # detailed route
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc [file join $reports route_drc.rpt] -verbose 1
 
 # fill

@@ -20,8 +20,7 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, level, check):
-    wanted = f"{level}:{check}"
+def listed(keys, wanted):
     return any(fnmatch.fnmatchcase(wanted, key) or fnmatch.fnmatchcase(f"{wanted}:x", key) for key in keys)
 
 
@@ -39,12 +38,14 @@ def main():
         metrics = json.load(handle)
     keys = pending_keys(args.pending)
 
+    # sign-off judges slack and routing itself, so those rows carry its keys; global route
+    # overflow is the project's own row, since sign-off sees only the routed wires
     rules = [
-        ("wns_ps", lambda value: value < 0, "slack", "negative setup slack"),
-        ("hold_ps", lambda value: value < 0, "slack", "negative hold slack"),
-        ("overflow", lambda value: value > 0, "routing", "global route overflow"),
-        ("router_violations", lambda value: value > 0, "routing", "router violations"),
-        ("unrouted_nets", lambda value: value > 0, "routing", "unrouted nets"),
+        ("wns_ps", lambda value: value < 0, f"{args.level}:slack", "negative setup slack"),
+        ("hold_ps", lambda value: value < 0, f"{args.level}:slack", "negative hold slack"),
+        ("overflow", lambda value: value > 0, f"{args.level}_global_route", "global route overflow"),
+        ("router_violations", lambda value: value > 0, f"{args.level}:routing", "router violations"),
+        ("unrouted_nets", lambda value: value > 0, f"{args.level}:routing", "unrouted nets"),
     ]
     if "wns_ps" not in metrics:
         print(f"{args.level}: FAIL {args.metrics} has no wns_ps")
@@ -55,7 +56,7 @@ def main():
             continue
         value = metrics[key]
         if bad(value):
-            if listed(keys, args.level, check):
+            if listed(keys, check):
                 print(f"{args.level}: {text} {value} ({key}), listed in {args.pending}")
             else:
                 print(f"{args.level}: FAIL {text} {value} ({key}), not listed in {args.pending}")

@@ -31,6 +31,11 @@ def test_overflow_fails_even_with_slack_listed(tmp_path):
     assert result.returncode == 1 and "overflow" in result.stdout
 
 
+def test_listed_overflow_passes(tmp_path):
+    result = gate(tmp_path, {"stage": "route", "wns_ps": 1.0, "overflow": 1}, "toy_global_route   one track\n")
+    assert result.returncode == 0 and "listed" in result.stdout
+
+
 def test_missing_metrics_fails(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(HERE, "flow_gate.py"), "toy", str(tmp_path / "none.json")],
                             capture_output=True, text=True)

@@ -38,19 +38,19 @@ foreach net [$block getNets] {
   }
 }
 
-# overflow that the last global route left, in tracks; the router writes its
-# congestion report only where routes stay over capacity, and the route stage
-# removes the old one before it routes
-set congestion_report [file join $reports route_congestion.rpt]
-set overflow 0
-if {[file exists $congestion_report]} {
-  set report [open $congestion_report]
-  while {[gets $report line] >= 0} {
-    if {[regexp {congestion:(\d+)} $line -> tracks]} {
-      incr overflow $tracks
-    }
+# overflow that the last global route left, in tracks, from the total of the
+# last congestion table in the route stage's log; the router's congestion
+# report also keeps markers of earlier routes
+set overflow ""
+set log [open [file join $stage_dir route.log]]
+while {[gets $log line] >= 0} {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> tracks]} {
+    set overflow $tracks
   }
-  close $report
+}
+close $log
+if {$overflow eq ""} {
+  error "final: the route stage's log gives no overflow"
 }
 
 save_stage final

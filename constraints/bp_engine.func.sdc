@@ -45,3 +45,9 @@ set_input_delay {*}$core_outside -max 143 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 143 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# scan steps
+# with scan_en held low every register takes its functional input, as equivalence of the netlists
+# with scan_en at 0 shows, so no scan input is sampled at speed; the steps of the chains are timed for
+# setup in shift mode, and keep their hold check here because both modes share the tree
+set_false_path -setup -to [get_pins -hierarchical */SI]

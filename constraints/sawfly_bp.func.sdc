@@ -90,3 +90,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # so the scan inputs start no functional path; they cross the die to the engines' chains and are
 # timed for setup in shift mode
 set_false_path -setup -from [get_ports scan_in*]
+
+# scan steps
+# with scan_en held low every register takes its functional input, as equivalence of the netlists
+# with scan_en at 0 shows, so no scan input is sampled at speed; the steps of the chains are timed for
+# setup in shift mode, and keep their hold check here because both modes share the tree
+set_false_path -setup -to [get_pins -hierarchical */SI]

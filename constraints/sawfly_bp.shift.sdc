@@ -35,3 +35,22 @@ set_output_delay {*}$scan_outside -min 0 $shift_outputs
 # synchronizers in the west ring, so they are bounded and have no hold check
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# core and APB crossings
+# scan_clk drives the APB and the core tree alike in shift mode, so the functional crossings between
+# them become paths of one clock. With scan_en high every register takes its scan input, which the
+# scan shift simulation confirms chain by chain, so the functional inputs at these crossings carry
+# nothing and have no hold check. The chain steps from the core tree to the APB tree pass lockup
+# latches into scan inputs and stay timed
+set apb_registers {}
+set core_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  if {[string match u_west_apb.* $name] || [string match u_west_reset_apb.* $name]} {
+    lappend apb_registers $register
+  } else {
+    lappend core_registers $register
+  }
+}
+set_false_path -hold -from $apb_registers -to [get_pins -of_objects $core_registers -filter "name == D"]
+set_false_path -hold -from $core_registers -to [get_pins -of_objects $apb_registers -filter "name == D"]

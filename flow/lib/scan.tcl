@@ -188,6 +188,12 @@ proc detach_port {name} {
   }
   set net [$bterm getNet]
   $bterm disconnect
+
+  # a net that keeps other pins loses the port's name, which the netlist and the
+  # parasitics would otherwise each give to a different net
+  if {$net ne "NULL" && [string map {\\ {}} [$net getName]] eq $name} {
+    $net rename "scan_link_[string map {[ _ ] {}} $name]"
+  }
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
     set driver NULL

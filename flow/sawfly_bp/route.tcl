@@ -34,9 +34,11 @@ estimate_parasitics -global_routing
 set existing [cell_names]
 global_route -start_incremental
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 lassign [place_new_cells $boxes $existing {}] moved connected
 puts "route: $moved moved cells and $connected new cells of repair joined a channel"
 detailed_placement

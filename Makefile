@@ -136,7 +136,7 @@ sawfly_bp_VIEWS = $(sawfly_bp_MACRO_LEFS) $(ENGINE_LIB) $(ENGINE_ABSTRACT)/bp_en
 	$(BUILD)/bp_engine/pnr/reports/scan_chains.json $(sawfly_bp_MACRO_GDS)
 
 # a stage reads its own script and every other script of its level that is not a stage
-NON_STAGE_SCRIPTS := image picture report abstract netlist
+NON_STAGE_SCRIPTS := image picture report abstract netlist flat_timing
 stage_scripts = $(wildcard flow/$(1)/$(2).tcl flow/lib/$(2).tcl) $(filter-out $(foreach folder,$(1) lib,$(patsubst %,flow/$(folder)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS))),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
 
 layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc \
@@ -361,5 +361,6 @@ include checks/xcheck.mk
 clean:
 	rm -rf $(BUILD)/bp_engine $(BUILD)/sawfly_bp $(MACRO_DIR)
 
+include checks/flat.mk
 
 FORCE:

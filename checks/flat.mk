@@ -1,0 +1,60 @@
+# flat timing of the routed top with every engine's routed netlist and parasitics,
+# setup at the slow corner and hold at the fast one, one corner a session
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SCRIPT := flow/sawfly_bp/flat_timing.tcl
+FLAT_TOP_NETLIST ?= $(BUILD)/sawfly_bp/pnr/final.v
+FLAT_ENGINE_NETLIST ?= $(BUILD)/bp_engine/pnr/final.v
+flat_top_spef = $(BUILD)/sawfly_bp/pnr/sawfly_bp.$(1).spef
+flat_engine_spef = $(BUILD)/bp_engine/pnr/bp_engine.$(1).spef
+FLAT_LEVEL_METRICS := bp_engine $(BUILD)/bp_engine/pnr/reports/final_metrics.json \
+	sawfly_bp $(BUILD)/sawfly_bp/pnr/reports/final_metrics.json
+
+# nets of the parasitics that may differ from the netlist (patterns), and how many
+# drivers may lack parasitics beyond those with no load; each is still reported
+FLAT_KNOWN_NETS ?=
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+# $(call flat_run,MODE,CORNER,TOP_NETLIST,TOP_SPEF,ENGINE_NETLIST,ENGINE_SPEF,OUT_DIR[,SETTINGS])
+flat_run = $(call layout_environment,sawfly_bp) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(4) FLAT_BLOCK_NETLIST=$(5) FLAT_BLOCK_SPEF=$(6) \
+	FLAT_DIR=$(7) FLAT_LEVEL_METRICS='$(FLAT_LEVEL_METRICS)' FLAT_KNOWN_NETS='$(FLAT_KNOWN_NETS)' \
+	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) $(8) \
+	$(call place_and_route,$(FLAT_SCRIPT),$(7)/$(1)_$(2).log) > /dev/null
+
+# every mode and corner runs, and the target fails after them if any failed
+.PHONY: flat-timing flat-timing-test
+flat-timing: | $(MACRO_DIR)/macros.mk
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.json
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		echo "flat timing: $$mode $$corner, report in $(FLAT_DIR)/$${mode}_$${corner}.rpt"; \
+		if ! $(call flat_run,$${mode},$${corner},$(FLAT_TOP_NETLIST),$(call flat_top_spef,$${corner}),$(FLAT_ENGINE_NETLIST),$(call flat_engine_spef,$${corner}),$(FLAT_DIR)); \
+		then grep -h '^FAULT' $(FLAT_DIR)/$${mode}_$${corner}.rpt || tail -5 $(FLAT_DIR)/$${mode}_$${corner}.log; \
+			failed=$$((failed + 1)); fi; done; done; \
+		echo "flat timing: summary in $(FLAT_DIR)/summary.json"; test $$failed -eq 0
+
+# bad inputs that must each fail: no top parasitics, an engine netlist without
+# the engine, and constraints on a clock port that does not exist
+FLAT_TEST := $(FLAT_DIR)/test
+flat-timing-test: | $(MACRO_DIR)/macros.mk
+	rm -rf $(FLAT_TEST)
+	mkdir -p $(FLAT_TEST)/bare $(FLAT_TEST)/unlinked $(FLAT_TEST)/constraints
+	@echo "flat timing: top without its parasitics, which must fail"
+	@if $(call flat_run,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TEST)/none.spef,$(FLAT_ENGINE_NETLIST),$(call flat_engine_spef,slow),$(FLAT_TEST)/bare); \
+		then echo "flat timing passed a top without parasitics"; exit 1; fi
+	grep '^FAULT: .* drivers without parasitics' $(FLAT_TEST)/bare/func_slow.rpt
+	@echo "flat timing: engine netlist without the engine, which must fail"
+	echo 'module unrelated (); endmodule' > $(FLAT_TEST)/unrelated.v
+	@if $(call flat_run,func,slow,$(FLAT_TOP_NETLIST),$(call flat_top_spef,slow),$(FLAT_TEST)/unrelated.v,$(call flat_engine_spef,slow),$(FLAT_TEST)/unlinked); \
+		then echo "flat timing passed an unlinked engine"; exit 1; fi
+	grep '^FAULT: sawfly_bp does not link' $(FLAT_TEST)/unlinked/func_slow.rpt
+	@echo "flat timing: constraints on a missing clock port, which must fail"
+	sed 's/get_ports clk\]/get_ports no_such_clk]/' constraints/sawfly_bp.func.sdc > $(FLAT_TEST)/broken.sdc
+	! cmp -s $(FLAT_TEST)/broken.sdc constraints/sawfly_bp.func.sdc
+	@if $(call flat_run,func,slow,$(FLAT_TOP_NETLIST),$(call flat_top_spef,slow),$(FLAT_ENGINE_NETLIST),$(call flat_engine_spef,slow),$(FLAT_TEST)/constraints,FLAT_SDC=$(FLAT_TEST)/broken.sdc); \
+		then echo "flat timing passed constraints that do not read"; exit 1; fi
+	grep '^FAULT: .* does not read cleanly' $(FLAT_TEST)/constraints/func_slow.rpt
+	rm -rf $(FLAT_TEST)
+	@echo "flat-timing-test: PASS"

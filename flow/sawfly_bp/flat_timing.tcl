@@ -1,0 +1,613 @@
+set design sawfly_bp
+source [file join [file dirname [info script]] .. lib setup.tcl]
+set started [clock milliseconds]
+
+set design [setting FLAT_TOP $design]
+set block [setting FLAT_BLOCK bp_engine]
+if {$block eq "none"} {
+  set block ""
+}
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow]
+set check [dict get {slow max fast min} $corner]
+set check_name [dict get {max setup min hold} $check]
+set run ${mode}_$corner
+
+set out_dir [setting FLAT_DIR [file join $flow_root build flat_timing]]
+file mkdir $out_dir
+set run_json [file join $out_dir $run.json]
+file delete $run_json
+set report [open [file join $out_dir $run.rpt] w]
+set faults {}
+set figures [dict create mode $mode corner $corner check $check_name]
+
+proc fault {text} {
+  lappend ::faults $text
+  puts $::report "FAULT: $text"
+  puts "flat timing: $text"
+}
+
+proc section {title text} {
+  puts $::report "\n$title\n[string trimright $text]"
+  flush $::report
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\" \n \\n \t " "} $text]\""
+}
+
+# numbers as they are, objects and lists already written, anything else as text
+proc json_value {value} {
+  if {[string is integer -strict $value]} {
+    return $value
+  }
+  if {[string is double -strict $value]} {
+    if {[string match -nocase *inf* $value] || [string match -nocase *nan* $value]} {
+      return null
+    }
+    return [format %.1f $value]
+  }
+  if {[string index $value 0] in [list "\{" "\["]} {
+    return $value
+  }
+  return [json_string $value]
+}
+
+proc json_object {figures {depth 1}} {
+  set indent [string repeat "  " $depth]
+  set lines {}
+  dict for {key value} $figures {
+    lappend lines "$indent[json_string $key]: [json_value $value]"
+  }
+  if {![llength $lines]} {
+    return "\{\}"
+  }
+  return "\{\n[join $lines ",\n"]\n[string repeat "  " [expr {$depth - 1}]]\}"
+}
+
+proc json_list {values} {
+  return "\[[join [lmap value $values {json_value $value}] {, }]\]"
+}
+
+proc read_text {path} {
+  set in [open $path]
+  set text [string trim [read $in]]
+  close $in
+  return $text
+}
+
+proc nest {text} {
+  return [string map {"\n" "\n    "} $text]
+}
+
+# the run's own figures, then a summary of every run present beside the
+# levels' own final figures
+proc finish {} {
+  global figures faults report out_dir run_json started
+  dict set figures run [expr {[llength $faults] ? "failed" : "complete"}]
+  dict set figures faults [json_list $faults]
+  dict set figures runtime_s [expr {([clock milliseconds] - $started) / 1000.0}]
+  set out [open $run_json w]
+  puts $out [json_object $figures]
+  close $out
+
+  set runs {}
+  foreach path [lsort [glob -nocomplain -directory $out_dir {*_slow.json} {*_fast.json}]] {
+    dict set runs [file rootname [file tail $path]] [nest [read_text $path]]
+  }
+  set levels {}
+  foreach {level path} [setting FLAT_LEVEL_METRICS {}] {
+    if {[file readable $path]} {
+      dict set levels $level [nest [read_text $path]]
+    }
+  }
+  set out [open [file join $out_dir summary.json] w]
+  puts $out [json_object [dict create flat [json_object $runs 2] levels [json_object $levels 2]]]
+  close $out
+
+  if {[llength $faults]} {
+    puts $report "\n[llength $faults] fault(s), so the figures above do not stand"
+    close $report
+    exit 1
+  }
+  puts $report "\nno faults"
+  close $report
+  exit 0
+}
+
+# count, least, mean and most of a list of times
+proc spread {values} {
+  set result [dict create count [llength $values]]
+  if {[llength $values]} {
+    dict set result min_ps [tcl::mathfunc::min {*}$values]
+    dict set result mean_ps [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    dict set result max_ps [tcl::mathfunc::max {*}$values]
+    dict set result skew_ps [expr {[dict get $result max_ps] - [dict get $result min_ps]}]
+  }
+  return $result
+}
+
+proc spread_line {label values} {
+  set figures [spread $values]
+  if {![dict get $figures count]} {
+    return [format "  %-36s %6d" $label 0]
+  }
+  return [format "  %-36s %6d %8.1f %8.1f %8.1f %8.1f" $label [dict get $figures count] \
+    [dict get $figures min_ps] [dict get $figures mean_ps] [dict get $figures max_ps] [dict get $figures skew_ps]]
+}
+
+# inputs
+set top_netlist [setting FLAT_TOP_NETLIST [file join $flow_root build $design pnr final.v]]
+set top_spef [setting FLAT_TOP_SPEF [file join $flow_root build $design pnr $design.$corner.spef]]
+set block_netlist [setting FLAT_BLOCK_NETLIST [file join $flow_root build $block pnr final.v]]
+set block_spef [setting FLAT_BLOCK_SPEF [file join $flow_root build $block pnr $block.$corner.spef]]
+set block_sdc [setting FLAT_BLOCK_SDC [file join $flow_root constraints $block.func.sdc]]
+set sdc [setting FLAT_SDC [file join $flow_root constraints $design.$mode.sdc]]
+set libs [corner_libs $corner]
+
+puts $report "flat timing of $design, $mode mode, $corner corner ($check_name)"
+set files [list "top netlist" $top_netlist "top parasitics" $top_spef]
+if {$block ne ""} {
+  lappend files "block netlist" $block_netlist "block parasitics" $block_spef "block constraints" $block_sdc
+}
+lappend files constraints $sdc
+foreach lib $libs {
+  lappend files liberty $lib
+}
+section inputs [join [lmap {label path} $files {format "  %-18s %s" $label $path}] \n]
+
+foreach {label path} $files {
+  if {![file readable $path]} {
+    fault "$label $path is missing"
+  }
+}
+if {![file readable $top_netlist] || ($block ne "" && ![file readable $block_netlist])} {
+  finish
+}
+
+# design
+# linked from Liberty alone for timing, with the block read as its routed
+# netlist and never as its timing view
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $top_netlist
+if {$block ne ""} {
+  read_verilog $block_netlist
+}
+if {![link_design -no_black_boxes $design]} {
+  fault "$design does not link, as a module or cell is missing (see the log)"
+  finish
+}
+set instances {}
+if {$block ne ""} {
+  foreach inst [get_cells -quiet -filter "ref_name == $block" *] {
+    if {![get_property $inst is_hierarchical]} {
+      fault "[get_full_name $inst] is linked to a library cell, not to the $block netlist"
+    }
+    lappend instances [get_full_name $inst]
+  }
+  if {![llength $instances]} {
+    fault "$design holds no instance of $block"
+  }
+}
+dict set figures leaf_cells [sta::network_leaf_instance_count]
+dict set figures block_instances [llength $instances]
+section design "  [sta::network_leaf_instance_count] leaf cells, [llength $instances] of $block: $instances"
+
+# parasitics, the top's own and then the block's under each instance
+set spefs [list $top_spef {}]
+foreach inst $instances {
+  lappend spefs $block_spef $inst
+}
+# a net of the file whose pins or nodes the netlist lacks is named alike in both
+# but is not the same net, so its parasitics land in part or nowhere
+set mismatched {}
+foreach {path inst} $spefs {
+  if {![file readable $path]} continue
+  set command [list read_spef]
+  if {$inst ne ""} {
+    lappend command -path $inst
+  }
+  if {[catch {with_output_to_variable text {{*}$command $path}} message]} {
+    fault "$path does not read[expr {$inst eq "" ? "" : " under $inst"}]: $message"
+    continue
+  }
+  puts -nonewline $text
+  foreach line [split $text \n] {
+    if {[regexp {: net (\S+) has no (?:pin|node) } $line -> net]} {
+      dict set mismatched [string trimleft "$inst/$net" /] 1
+    }
+  }
+}
+set known_nets [setting FLAT_KNOWN_NETS {}]
+set unknown {}
+set lines {}
+foreach net [dict keys $mismatched] {
+  set known 0
+  foreach pattern $known_nets {
+    if {[string match $pattern $net]} {
+      set known 1
+    }
+  }
+  lappend lines "    [expr {$known ? "known" : "unknown"}]: $net"
+  if {!$known} {
+    lappend unknown $net
+  }
+}
+section "parasitics against the netlist" [join [concat [list "  [dict size $mismatched] nets of the parasitics unlike those of the netlist, [llength $unknown] of them not known"] $lines] \n]
+dict set figures mismatched_nets [dict size $mismatched]
+if {[llength $unknown]} {
+  fault "[llength $unknown] nets of the parasitics are unlike those of the netlist, such as [lindex $unknown 0]"
+}
+
+# annotation
+# a driver whose net has no load has no wire to extract. Other drivers left
+# without parasitics, wholly or in part, fail the run beyond the allowed count
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set missing {}
+set partial {}
+set group ""
+foreach line [split $text \n] {
+  if {[string match "Found * partially unannotated drivers*" $line]} {
+    set group partial
+  } elseif {[string match "Found * unannotated drivers*" $line]} {
+    set group missing
+  } elseif {$group ne "" && [string match " *" $line]} {
+    lappend $group [string trim $line]
+  }
+}
+set unloaded {}
+set unannotated {}
+foreach name $missing {
+  set pin [get_pins -quiet $name]
+  set loads {}
+  if {[llength $pin] == 1} {
+    set driver [get_full_name [get_property $pin instance]]
+    foreach reached [get_fanout -from $pin -pin_levels 1 -trace_arcs all] {
+      if {[get_full_name [get_property $reached instance]] ne $driver} {
+        lappend loads $reached
+      }
+    }
+  }
+  if {[llength $pin] == 1 && ![llength $loads]} {
+    lappend unloaded $name
+  } else {
+    lappend unannotated $name
+  }
+}
+set limit [setting FLAT_UNANNOTATED_LIMIT 0]
+set lines [list "  [llength $missing] drivers without parasitics, [llength $unloaded] of them with no load" \
+  "  [llength $partial] drivers with parasitics in part" \
+  "  [expr {[llength $unannotated] + [llength $partial]}] at fault, of $limit allowed"]
+foreach {label names} [list "without parasitics" $unannotated "in part" $partial "no load" $unloaded] {
+  foreach name [lrange $names 0 199] {
+    lappend lines "    $label: $name"
+  }
+  if {[llength $names] > 200} {
+    lappend lines "    $label: [expr {[llength $names] - 200}] more"
+  }
+}
+section annotation [join $lines \n]
+dict set figures unannotated_drivers [llength $unannotated]
+dict set figures partly_annotated_drivers [llength $partial]
+dict set figures unloaded_drivers [llength $unloaded]
+if {[llength $unannotated] + [llength $partial] > $limit} {
+  fault "[llength $unannotated] drivers without parasitics and [llength $partial] in part"
+}
+
+# constraints
+# read with the tree built, so that the port budgets follow its mean arrival.
+# An object that is not found is only a warning there, so every message of the
+# read fails the run, but those of the parasitics that the first timing brings
+set ::clock_tree_built 1
+if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
+  fault "$sdc does not read: $message"
+  finish
+}
+puts -nonewline $text
+set messages {}
+foreach line [split $text \n] {
+  if {[regexp {^\[(WARNING|ERROR) } $line] && ![regexp -nocase {spef|parasitic} $line]} {
+    lappend messages $line
+  }
+}
+section "constraints read" [expr {[llength $messages] ? [join [lmap line $messages {string cat "  " $line}] \n] : "  no messages"}]
+if {[llength $messages]} {
+  fault "$sdc does not read cleanly: [llength $messages] messages, the first: [lindex $messages 0]"
+}
+if {![llength [all_clocks]]} {
+  fault "$sdc defines no clock"
+  finish
+}
+set_propagated_clock [all_clocks]
+
+# the top's constraints lack the derate of the SRAM's typical view, which the
+# block's constraints give and its timing views include, so flat timing takes
+# those lines over from the block
+set taken {}
+if {$block ne "" && [file readable $block_sdc]} {
+  foreach line [split [read_text $block_sdc] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+      if {[catch {eval $line} message]} {
+        fault "$block_sdc: $line: $message"
+      }
+      lappend taken "  $line"
+    }
+  }
+}
+section "taken from the block's constraints" [expr {[llength $taken] ? [join $taken \n] : "  nothing"}]
+
+with_output_to_variable text {check_setup -verbose}
+set gaps {}
+foreach line [split $text \n] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) (.*?)\.?$} $line -> count what]} {
+    dict set gaps [string map {" " _ - _} $what] $count
+  }
+}
+section "constraint gaps" [expr {[string trim $text] eq "" ? "  none" : $text}]
+dict set figures constraint_gaps [json_object $gaps 2]
+dict set figures unconstrained_endpoints [expr {[dict exists $gaps unconstrained_endpoints] ? [dict get $gaps unconstrained_endpoints] : 0}]
+
+# slack
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+set violators [sta::endpoint_violation_count $check]
+dict set figures worst_slack_ps $worst
+dict set figures tns_ps $total
+dict set figures violating_endpoints $violators
+dict set figures met [expr {$violators == 0 ? "yes" : "no"}]
+dict set figures slew_violations [sta::max_slew_violation_count]
+dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+dict set figures fanout_violations [sta::max_fanout_violation_count]
+section slack [format "  %s worst %.1f ps, total %.1f ps, %d endpoints failing\n  limits: %d slew, %d capacitance, %d fanout" \
+  $check_name $worst $total $violators [dict get $figures slew_violations] \
+  [dict get $figures capacitance_violations] [dict get $figures fanout_violations]]
+
+# clock arrival at every rising-edge flop and SRAM clock pin, midway between
+# early and late
+proc mid_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set arrivals {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set time [mid_arrival $pin]
+    if {$time ne ""} {
+      dict set arrivals [get_full_name $pin] [list [get_name $clock] $time 0]
+    }
+  }
+}
+foreach scope [concat [list *] [lmap inst $instances {string cat $inst /*}]] {
+  foreach pattern [setting FLAT_MEMORY_CELLS {fakeram*}] {
+    foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" $scope] {
+      foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        set time [mid_arrival $pin]
+        foreach clock [get_property $pin clocks] {
+          if {$time ne ""} {
+            dict set arrivals [get_full_name $pin] [list [get_name $clock] $time 1]
+          }
+        }
+      }
+    }
+  }
+}
+set register_pin {}
+dict for {name info} $arrivals {
+  dict set register_pin [string range $name 0 [string last / $name]-1] $name
+}
+
+# port registers, the first flop behind each input and the last before each
+# output, grouped by bus
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set port_registers {}
+set bus_registers {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources} continue
+  set bus "[regsub {\[\d+\]$} $name {}] in"
+  foreach pin [get_fanout -from $port -endpoints_only] {
+    if {[get_property $pin is_port] || [get_property $pin is_register_clock]} continue
+    set inst [get_full_name [get_property $pin instance]]
+    if {[dict exists $register_pin $inst]} {
+      dict set port_registers [dict get $register_pin $inst] 1
+      dict set bus_registers $bus [dict get $register_pin $inst] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  set bus "[regsub {\[\d+\]$} [get_full_name $port] {}] out"
+  foreach pin [get_fanin -to $port -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+      dict set port_registers $name 1
+      dict set bus_registers $bus $name 1
+    }
+  }
+}
+
+# insertion delay by clock, over all registers, the top's own and the port registers
+set header [format "  %-36s %6s %8s %8s %8s %8s" "" count min mean max skew]
+set lines [list $header]
+set clock_figures {}
+set top_mean {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set all {}
+  set top {}
+  set ports {}
+  dict for {name info} $arrivals {
+    lassign $info owner time memory
+    if {$owner ne $clock_name || $memory} continue
+    lappend all $time
+    if {[lindex [split $name /] 0] ni $instances} {
+      lappend top $time
+    }
+    if {[dict exists $port_registers $name]} {
+      lappend ports $time
+    }
+  }
+  if {![llength $all]} continue
+  lappend lines [spread_line "$clock_name flops" $all] [spread_line "$clock_name top flops" $top] \
+    [spread_line "$clock_name port registers" $ports]
+  dict set clock_figures $clock_name [json_object [dict create flops [json_object [spread $all] 4] \
+    top_flops [json_object [spread $top] 4] port_registers [json_object [spread $ports] 4]] 3]
+  if {[llength $top]} {
+    dict set top_mean $clock_name [dict get [spread $top] mean_ps]
+  }
+}
+lappend lines "" "  port registers by bus" $header
+foreach bus [lsort [dict keys $bus_registers]] {
+  set times [lmap name [dict keys [dict get $bus_registers $bus]] {lindex [dict get $arrivals $name] 1}]
+  lappend lines [spread_line $bus $times]
+}
+section "clock insertion delay at the registers, ps" [join $lines \n]
+dict set figures clocks [json_object $clock_figures 2]
+
+# the port budgets refer to the flop nearest the mean over every flop that a
+# clock reaches, the engines' included, whereas the top's own layout and
+# sign-off see the engines as macros and take the mean over the top's flops
+set written [file join $out_dir $run.sdc]
+write_sdc $written
+set references {}
+foreach line [split [read_text $written] \n] {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock_name pin]} {
+    dict set references $clock_name $pin 1
+  }
+}
+set lines {}
+set reference_figures {}
+dict for {clock_name pins} $references {
+  foreach pin [dict keys $pins] {
+    if {![dict exists $arrivals $pin]} continue
+    set time [lindex [dict get $arrivals $pin] 1]
+    set offset [expr {[dict exists $top_mean $clock_name] ? $time - [dict get $top_mean $clock_name] : 0.0}]
+    lappend lines [format "  %-9s %-60s %7.1f ps, %6.1f ps after the top's own flops" $clock_name $pin $time $offset]
+    dict set reference_figures $clock_name [json_object [dict create pin $pin arrival_ps $time \
+      after_top_flops_ps $offset] 3]
+  }
+}
+section "port budget reference pins" [expr {[llength $lines] ? [join $lines \n] : "  none"}]
+dict set figures port_reference [json_object $reference_figures 2]
+
+# engine boundaries
+# the arrival behind each block's clock pin is set against the block's flops
+# and SRAMs inside it, and the flops against the top's own
+set clock_pin [setting FLAT_BLOCK_CLOCK_PIN clk]
+set lines [list [format "  %-12s %-9s %7s %7s %7s %7s %7s %7s %7s %7s" instance clock pin \
+  "flop min" mean max skew insert sram "to top"]]
+set block_figures {}
+foreach inst $instances {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $inst/$clock_pin]]
+  set pin_times {}
+  set pin_clocks {}
+  foreach load $loads {
+    set time [mid_arrival $load]
+    if {$time ne ""} {
+      lappend pin_times $time
+    }
+    lappend pin_clocks {*}[lmap clock [get_property $load clocks] {get_name $clock}]
+  }
+  set pin_clocks [lsort -unique $pin_clocks]
+  if {![llength $pin_times]} {
+    fault "no clock arrives at $inst/$clock_pin"
+    continue
+  }
+  set pin_time [expr {[tcl::mathop::+ {*}$pin_times] / double([llength $pin_times])}]
+  set flops {}
+  set srams {}
+  dict for {name info} $arrivals {
+    if {[lindex [split $name /] 0] ne $inst} continue
+    lassign $info owner time memory
+    if {$owner ni $pin_clocks} continue
+    lappend [expr {$memory ? "srams" : "flops"}] $time
+  }
+  set flop_figures [spread $flops]
+  if {![llength $flops]} {
+    fault "no flop of $inst is clocked through $inst/$clock_pin"
+    continue
+  }
+  set clock_name [lindex $pin_clocks 0]
+  set mean [dict get $flop_figures mean_ps]
+  set sram_mean [expr {[llength $srams] ? [tcl::mathop::+ {*}$srams] / double([llength $srams]) : 0.0}]
+  set to_top [expr {[dict exists $top_mean $clock_name] ? $mean - [dict get $top_mean $clock_name] : 0.0}]
+  lappend lines [format "  %-12s %-9s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $inst $clock_name $pin_time \
+    [dict get $flop_figures min_ps] $mean [dict get $flop_figures max_ps] [dict get $flop_figures skew_ps] \
+    [expr {$mean - $pin_time}] $sram_mean $to_top]
+  dict set block_figures $inst [json_object [dict create clock $clock_name clock_pin_ps $pin_time \
+    flops [json_object $flop_figures 4] insertion_ps [expr {$mean - $pin_time}] \
+    srams [json_object [spread $srams] 4] flops_after_top_ps $to_top] 3]
+}
+lappend lines "" "  pin is the arrival at the first cell behind the block's clock pin, insert the flops' mean less it," \
+  "  sram the SRAMs' mean, and to top the flops' mean less that of the top's own flops"
+section "clock across each block boundary, ps" [join $lines \n]
+dict set figures blocks [json_object $block_figures 2]
+
+# worst slack by kind of path
+# port paths move with the budget reference above, register paths do not
+proc worst_of {check args} {
+  set ends [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set block_clocks {}
+set top_clocks {}
+foreach pin [all_registers -clock_pins] {
+  lappend [expr {[lindex [split [get_full_name $pin] /] 0] in $instances ? "block_clocks" : "top_clocks"}] $pin
+}
+set block_data {}
+set top_data {}
+foreach pin [all_registers -data_pins] {
+  lappend [expr {[lindex [split [get_full_name $pin] /] 0] in $instances ? "block_data" : "top_data"}] $pin
+}
+set kinds [list "top to top" [list -from $top_clocks -to $top_data] \
+  "inside the blocks" [list -from $block_clocks -to $block_data] \
+  "top to blocks" [list -from $top_clocks -to $block_data] \
+  "blocks to top" [list -from $block_clocks -to $top_data] \
+  "from inputs" [list -from [all_inputs]] \
+  "to outputs" [list -to [all_outputs]]]
+set lines {}
+set kind_figures {}
+foreach {kind selection} $kinds {
+  if {[lsearch -exact $selection {}] >= 0} continue
+  set slack [worst_of $check {*}$selection]
+  if {$slack eq ""} {
+    lappend lines [format "  %-18s no path" $kind]
+    continue
+  }
+  lappend lines [format "  %-18s %8.1f ps" $kind $slack]
+  dict set kind_figures [string map {" " _} $kind] $slack
+}
+section "worst $check_name slack by kind of path" [join $lines \n]
+dict set figures worst_by_kind_ps [json_object $kind_figures 2]
+
+# worst paths, each to its own endpoint
+set ends [lrange [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4]
+set paths {}
+set lines {}
+foreach end $ends {
+  set endpoint [get_property $end endpoint]
+  lappend paths [json_object [dict create slack_ps [get_property $end slack] \
+    startpoint [get_full_name [get_property $end startpoint]] endpoint [get_full_name $endpoint]] 3]
+  with_output_to_variable text {report_checks -path_delay $check -to $endpoint -group_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+  lappend lines $text
+}
+section "five worst $check_name paths" [join $lines \n]
+dict set figures worst_paths "\[\n    [join $paths ",\n    "]\n  \]"
+
+finish

@@ -27,6 +27,13 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $congest
 # timing on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# the scan enable tree met its slew limit on placement's wire estimate and
+# exceeded it by 15% once routed, so the limits are repaired again on the
+# global routes with scan_en free, and with a margin for the detailed wires
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin [setting SLEW_MARGIN 15]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]

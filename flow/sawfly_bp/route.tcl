@@ -34,12 +34,6 @@ estimate_parasitics -global_routing
 set existing [cell_names]
 global_route -start_incremental
 
-# the scan enable tree met its slew limit on placement's wire estimate and
-# exceeded it by 15% once routed, so the limits are repaired again on the
-# global routes with scan_en free, and with a margin for the detailed wires
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin [setting SLEW_MARGIN 15]
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 5]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_case_analysis [get_ports scan_en]

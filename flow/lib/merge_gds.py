@@ -9,6 +9,33 @@ import sys
 import klayout.db as db
 
 
+def cell_shapes(layout, cell):
+    shapes = []
+    for index in layout.layer_indexes():
+        items = sorted(str(shape) for shape in cell.shapes(index).each())
+        if items:
+            info = layout.get_info(index)
+            shapes.append((info.layer, info.datatype, tuple(items)))
+    instances = sorted((layout.cell(instance.cell_index).name, str(instance.trans), instance.na, instance.nb,
+                        str(instance.a), str(instance.b)) for instance in cell.each_inst())
+    return tuple(sorted(shapes)), tuple(instances)
+
+
+def make_room(layout, path, suffix):
+    """Rename this layout's cells that a macro's GDS draws differently under the same name."""
+    macro = db.Layout()
+    macro.read(path)
+    renamed = []
+    for cell in macro.each_cell():
+        mine = layout.cell(cell.name)
+        if mine is None or mine.is_ghost_cell():
+            continue
+        if cell_shapes(layout, mine) != cell_shapes(macro, cell):
+            renamed.append(mine.name)
+            mine.name = f"{mine.name}_{suffix}"
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -40,11 +67,15 @@ def main():
         return 1
     top = tops[0]
 
-    # cell layouts fill the placeholders of the same name; a macro's GDS holds
-    # the kit's cells again, and the copies that the kit's GDS already gave are skipped
+    # cell layouts fill the placeholders of the same name. A macro's GDS holds the
+    # kit's cells again, which are skipped, and vias that may share a name with
+    # this layout's but not its shapes; this layout's own then take a new name,
+    # so that the macro stays drawn as in its GDS
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
+        for name in make_room(layout, path, top.name):
+            print(f"merge_gds: {name} of {args.def_file} renamed, as {path} draws it otherwise")
         layout.read(path, gds_options)
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():

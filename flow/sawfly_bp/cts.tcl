@@ -6,9 +6,24 @@ source [file join [file dirname [info script]] channels.tcl]
 open_stage place {slow fast}
 set engine_lib [setting ENGINE_LIB [file join $flow_root build bp_engine abstract bp_engine.slow.lib]]
 read_liberty -corner slow $engine_lib
-read_liberty -corner fast [file join [file dirname $engine_lib] bp_engine.fast.lib]
+set fast_engine_lib [file join [file dirname $engine_lib] bp_engine.fast.lib]
+read_liberty -corner fast $fast_engine_lib
 set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
+set shift_sdc [file join [file dirname $sdc] $design.shift.sdc]
+set_mode func
 read_constraints $sdc
+
+# shift mode
+# scan_clk passes both multiplexers in shift mode, so with this mode loaded the
+# tree builder balances the APB tree against the core tree and its engine
+# insertion, with a chain of its own on scan_clk in front of the APB
+# multiplexer; the functional trees stay as they were, and the repairs below
+# time the shift paths and keep the chain
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat [corner_libs slow] [list $engine_lib]]
+define_scene shift_fast -mode shift -liberty [concat [corner_libs fast] [list $fast_engine_lib]]
+read_constraints $shift_sdc
+set_mode func
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 set block [ord::get_db_block]
@@ -34,14 +49,19 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+set_mode shift
+read_constraints $shift_sdc
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 
-# scan enable tree
-# case analysis holds scan_en in the functional mode, and a constant net keeps
-# all its loads, so the limits are repaired with it free
-unset_case_analysis [get_ports scan_en]
+# scan enable and test mode trees
+# case analysis holds scan_en and test_mode in the functional mode, and a
+# constant net keeps all its loads, so the limits are repaired with them free
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set located [cell_names]
 foreach name [dict keys $existing] {
   dict unset located $name

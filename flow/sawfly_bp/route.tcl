@@ -1,13 +1,16 @@
 set design sawfly_bp
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] scan_clock.tcl]
 
 open_stage cts {slow fast}
 set engine_lib [setting ENGINE_LIB [file join $flow_root build bp_engine abstract bp_engine.slow.lib]]
 read_liberty -corner slow $engine_lib
-read_liberty -corner fast [file join [file dirname $engine_lib] bp_engine.fast.lib]
+set fast_engine_lib [file join [file dirname $engine_lib] bp_engine.fast.lib]
+read_liberty -corner fast $fast_engine_lib
 set sdc [setting SDC_FILE [file join $flow_root constraints $design.func.sdc]]
 set ::clock_tree_built 1
+set_mode func
 read_constraints $sdc
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -17,6 +20,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 set block [ord::get_db_block]
+
+# scan_clk is no clock in the functional mode, so its chain in front of the APB
+# multiplexer is held against the repairs until it is balanced
+set scan_chain [scan_clock_chain]
+set_dont_touch $scan_chain
 set boxes [channel_boxes]
 set reports [file join $stage_dir reports]
 file mkdir $reports
@@ -56,6 +64,23 @@ if {[check_antennas -report_file $antenna_report] > 0} {
 # detailed route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc [file join $reports route_drc.rpt] -verbose 1
+
+# scan clock balance on the routed wires
+# the chain has almost no wire, while routing brings the core trunks in 65
+# to 80 ps earlier at SS and 55 to 65 ps at FF than the placement estimate
+# that sized the chain; its cells are therefore given the threshold that
+# brings the APB registers back to the mean of all registers in shift mode,
+# which needs no new wire
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat [corner_libs slow] [list $engine_lib]]
+define_scene shift_fast -mode shift -liberty [concat [corner_libs fast] [list $fast_engine_lib]]
+read_constraints [file join [file dirname $sdc] $design.shift.sdc]
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+unset_dont_touch $scan_chain
+balance_scan_clock {shift_slow shift_fast}
+set_dont_touch $scan_chain
+set_mode func
 
 # fill
 set fillers {}

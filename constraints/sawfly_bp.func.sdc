@@ -93,6 +93,14 @@ set_false_path -setup -from [get_ports scan_in*]
 
 # scan steps
 # with scan_en held low every register takes its functional input, as equivalence of the netlists
-# with scan_en at 0 shows, so no scan input is sampled at speed; the steps of the chains are timed for
-# setup in shift mode, and keep their hold check here because both modes share the tree
-set_false_path -setup -to [get_pins -hierarchical */SI]
+# with scan_en at 0 shows, so no scan input is sampled at speed; the steps of the chains within the
+# core clock are timed for setup in shift mode, and keep their hold check here because both modes
+# share the tree. Steps between the core and APB trees keep the crossings' bound
+set core_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  if {![string match u_west_apb.* $name] && ![string match u_west_reset_apb.* $name]} {
+    lappend core_registers $register
+  }
+}
+set_false_path -setup -from [get_clocks core_clk] -to [get_pins -of_objects $core_registers -filter "name == SI"]

@@ -586,6 +586,47 @@ port. The modes are func (``test_mode = 0``, ``scan_en = 0``) and shift
 (``test_mode = 1``, ``scan_en = 1``). Setup uncertainty is 21 ps and hold
 uncertainty 8 ps for every clock.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception stands in the SDC of its mode with its reason. Those inside
+one clock rest on a proof or a check that the project runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, level
+     - exception
+     - reason
+     - proof or check
+   * - func, both
+     - no setup check to the registers' ``SI`` pins, at the top only from
+       ``core_clk`` to the core registers
+     - with ``scan_en`` low every register takes its functional input
+     - equivalence of each level's final netlist with its RTL, which has no
+       scan path, with ``scan_en`` held at 0 (``make equiv``)
+   * - func, top
+     - no setup check from ``scan_in``
+     - the scan inputs reach only the engines' chains
+     - as above, the engine compared at its pins at the top and proved
+       alone
+   * - func, top
+     - ``core_clk`` to ``apb_clk`` and back bounded to 714 ps, no hold check
+     - asynchronous clocks, crossing through synchronizers or held under the
+       commit handshake
+     - sign-off's crossings check
+   * - func and shift, top
+     - ``rst_n`` and ``presetn`` bounded to 714 ps, no hold check
+     - asynchronous inputs that reach only their synchronizers' first stages
+     - sign-off's crossings check
+   * - shift, top
+     - no hold check between the APB registers and the functional inputs
+       (``D``) of the core registers, either way
+     - ``scan_clk`` drives both trees, and with ``scan_en`` high every
+       register takes its scan input
+     - the scan shift simulation, which flushes every chain of the routed
+       top in shift mode (``make scan-shift-sawfly_bp``)
+
 Resets
 ~~~~~~
 

@@ -248,6 +248,12 @@ if {$spread > 0.10} {
 # their channels once both are done
 set existing [cell_names]
 estimate_parasitics -placement
+
+# every port gets a buffer, scan_en and test_mode too, which case analysis
+# would otherwise hide from the command
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 set design_repair [dict remove [cell_names] {*}[dict keys $existing]]
 

@@ -54,8 +54,34 @@ proc stitch_top_chains {chain_count band engine_report report} {
   set engines [engine_instances]
   set per_engine [expr {$chain_count / [dict size $engines]}]
 
+  # each chain ends on a core flop beside its scan output, since the output is
+  # timed against the core clock in the functional mode; the flops nearest the
+  # scan outputs' edge, synchronizers aside, are set apart for that
+  set flops [scan_flops]
+  set outputs {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    lappend outputs [lrange [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] 1 2]
+  }
+  set candidates {}
+  foreach inst $flops {
+    if {[string match *sync_stage* [$inst getName]] || [clock_domain $inst] ne "core"} continue
+    lassign [$inst getLocation] x y
+    set distance [tcl::mathfunc::min {*}[lmap point $outputs {
+      expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}}]]
+    lappend candidates [list $distance [$inst getName] $inst]
+  }
+  set terminals {}
+  foreach entry [lrange [lsort -real -index 0 $candidates] 0 [expr {$chain_count - 1}]] {
+    lappend terminals [lindex $entry 2]
+  }
+  if {[llength $terminals] < $chain_count} {
+    error "scan: [llength $terminals] core flops for $chain_count chain ends"
+  }
+  set terminal_names [lmap inst $terminals {$inst getName}]
+  set flops [lmap inst $flops {expr {[$inst getName] in $terminal_names ? [continue] : $inst}}]
+
   # top flops in serpentine order, cut into even shares
-  set order [keep_stages_together [serpentine_order [scan_flops] $band]]
+  set order [keep_stages_together [serpentine_order $flops $band]]
   set parts [split_even $order $chain_count]
 
   # chains in the serpentine order of their engines, so that each share lies
@@ -98,38 +124,52 @@ proc stitch_top_chains {chain_count band engine_report report} {
       lappend [clock_domain $inst] $inst
     }
 
+    # the chain's end, the set-apart flop nearest its scan output
+    lassign [lrange [[$block findBTerm $scan_out] getFirstPinLocation] 1 2] port_x port_y
+    set nearest ""
+    foreach inst $terminals {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $inst]
+      }
+    }
+    set terminal [lindex $nearest 1]
+    set terminals [lsearch -all -inline -not -exact $terminals $terminal]
+    lappend core $terminal
+
     # engine tree to the top's: a latch on the net of the engine's clock pin
     set net [[$engine findITerm "scan_out\[$last\]"] getNet]
     if {$net eq "NULL"} {
       error "scan: [$engine getName] scan_out\[$last\] is not connected"
     }
     detach_port $scan_out
-    if {[llength $part] > 0} {
-      set name "scan_lockup_${index}_engine"
-      set latch [lockup_latch $name [[$engine findITerm clk] getNet] $net [lindex $part 0]]
-      set net [output_net $latch Q]
-      lappend elements [dict create kind latch name $name]
-      incr latches
-    }
+    set name "scan_lockup_${index}_engine"
+    set latch [lockup_latch $name [[$engine findITerm clk] getNet] $net [lindex [concat $apb $core] 0]]
+    set net [output_net $latch Q]
+    lappend elements [dict create kind latch name $name]
+    incr latches
 
-    set net [stitch_flops $core $net]
-    lappend elements {*}[chain_elements $core]
-
-    # core tree to the APB tree
-    if {[llength $core] > 0 && [llength $apb] > 0} {
-      set name "scan_lockup_${index}_apb"
-      set last_core [lindex $core end]
-      set latch [lockup_latch $name [[$last_core findITerm CLK] getNet] $net [lindex $apb 0]]
-      set net [output_net $latch Q]
-      lappend elements [dict create kind latch name $name]
-      incr latches
-    }
+    # the APB flops come first and the core flops last, so that no chain ends
+    # on the APB tree: the scan output is a port of the core clock
     set net [stitch_flops $apb $net]
     lappend elements {*}[chain_elements $apb]
+
+    # APB tree to the core tree
+    if {[llength $apb] > 0 && [llength $core] > 0} {
+      set name "scan_lockup_${index}_apb"
+      set last_apb [lindex $apb end]
+      set latch [lockup_latch $name [[$last_apb findITerm CLK] getNet] $net [lindex $core 0]]
+      set net [output_net $latch Q]
+      lappend elements [dict create kind latch name $name]
+      incr latches
+    }
+    set net [stitch_flops $core $net]
+    lappend elements {*}[chain_elements $core]
     attach_port $scan_out $net
 
-    incr length [llength $part]
-    set inverting [expr {$inverting ^ ([llength $part] % 2)}]
+    incr length [expr {[llength $part] + 1}]
+    set inverting [expr {$inverting ^ (([llength $part] + 1) % 2)}]
     lappend chains [dict create index $index scan_in "scan_in\[[expr {$index}]\]" scan_out $scan_out \
       length $length inverting [expr {$inverting ? "true" : "false"}] elements $elements]
   }

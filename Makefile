@@ -169,7 +169,7 @@ $(foreach level,$(LEVELS),$(call chain,$(level),$($(level)_NETLIST),$($(level)_S
 ABSTRACT_STAGE ?= $(if $(wildcard flow/bp_engine/final.tcl),final,place)
 ABSTRACT_VIEWS := lef slow typical fast
 $(ENGINE_ABSTRACT)/inputs.sha: FORCE | $(BUILD)/bp_engine/pnr/$(ABSTRACT_STAGE).odb
-	$(call hash_stamp,$(BUILD)/bp_engine/pnr/$(ABSTRACT_STAGE).odb flow/bp_engine/abstract.tcl flow/lib/setup.tcl constraints/bp_engine.func.sdc,$(ABSTRACT_STAGE))
+	$(call hash_stamp,$(BUILD)/bp_engine/pnr/$(ABSTRACT_STAGE).odb flow/bp_engine/abstract.tcl flow/lib/abstract.tcl flow/lib/setup.tcl constraints/bp_engine.func.sdc,$(ABSTRACT_STAGE))
 
 $(ENGINE_LEF): $(ENGINE_ABSTRACT)/inputs.sha
 	@for view in $(ABSTRACT_VIEWS); do \
@@ -181,6 +181,20 @@ $(ENGINE_LIB): $(ENGINE_LEF)
 
 .PHONY: bp_engine-abstract
 bp_engine-abstract: $(ENGINE_LEF)
+
+# the top's own abstract for the chip, written as the engine's from its final stage
+TOP_ABSTRACT := $(BUILD)/sawfly_bp/abstract
+$(TOP_ABSTRACT)/inputs.sha: FORCE | $(BUILD)/sawfly_bp/pnr/final.odb
+	$(call hash_stamp,$(BUILD)/sawfly_bp/pnr/final.odb flow/sawfly_bp/abstract.tcl flow/lib/abstract.tcl flow/lib/setup.tcl constraints/sawfly_bp.func.sdc $(sawfly_bp_VIEWS),final)
+
+$(TOP_ABSTRACT)/sawfly_bp.lef: $(TOP_ABSTRACT)/inputs.sha
+	@for view in $(ABSTRACT_VIEWS); do \
+		echo "layout: sawfly_bp abstract $$view from final"; \
+		$(call layout_environment,sawfly_bp) ABSTRACT_VIEW=$$view ABSTRACT_STAGE=final \
+			$(call place_and_route,flow/sawfly_bp/abstract.tcl,$(TOP_ABSTRACT)/abstract_$$view.log) > /dev/null; done
+
+.PHONY: sawfly_bp-abstract
+sawfly_bp-abstract: $(TOP_ABSTRACT)/sawfly_bp.lef
 
 # the top starts from the engine's abstract
 $(BUILD)/sawfly_bp/pnr/floorplan.sha: | $(ENGINE_LEF)
@@ -234,7 +248,13 @@ signoff-bp_engine: bp_engine-final
 	signoff run signoff/bp_engine.toml
 signoff-sawfly_bp: sawfly_bp-final | signoff-bp_engine
 	signoff run signoff/sawfly_bp.toml
-signoff: signoff-sawfly_bp
+
+# the whole sign-off of both levels, then the project's own checks of the routed layouts; every
+# step runs, and the target fails after them if any failed
+SIGNOFF_STEPS := signoff-sawfly_bp sawfly_bp-abstract equiv scan-shift-bp_engine scan-shift-sawfly_bp xcheck flat-timing
+signoff: bp_engine-abstract
+	@failed=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); done; \
+		echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
 # equivalence
 # each level's last netlist against its RTL: that of the last layout database written (or of

@@ -80,29 +80,34 @@ says so.
        the 320 ps input budget.
      - serious
      - Stage 1 is not gated; stage 2 is gated by the registered stage 1 valid.
-     - sign-off setup at every gate enable, mode func, SS: met in the engine
-       (whole run); the top's gates not yet judged
+     - setup at every gate enable, mode func, SS, on the routed and extracted
+       layouts: engine worst +65.1 ps of 64 gates (R10), top worst +99.2 ps of
+       32 core gates (R11)
    * - R10
      - The engine's IR run fed its straps along their length and missed the
        drop between the top's landings.
      - serious
      - The engine's IR run takes its sources at the top's M6 landing points;
        the SRAM wrapper gates each macro clock.
-     - engine IR run with sources at the landings (not run yet)
+     - engine power and IR runs fed at the landings against over the pins
+       (R09): worst drop 2.54 against 2.27 mV; the signed-off engine reads
+       3.30 mV (0.47%) at the landings (R10)
    * - R11
      - Macro pin channels under 14 um get no taps, yet need hold buffers.
      - minor
      - Placement blockages over the pin channels; hold buffers at their mouths.
-     - ``signoff run --early`` on the placed engine and the floorplan check,
-       both in CI and passing; sign-off's placement check on the routed
-       engine passes (farthest tap 12.4 um)
+     - ``signoff run --early`` on the placed engine and on its database after
+       the tree and hold repair, and the floorplan check, all passing; sign-off's
+       placement check on the routed engine passes (R10)
    * - R12
      - In shift, a chain step from the APB tree to the core tree misses hold by
        about 80 ps.
      - minor
      - A lockup latch wherever a chain changes tree.
-     - sign-off hold in shift at FF and the scan shift simulation (not run
-       yet)
+     - lockup latches at every tree change (16 engine-to-top, 10 APB-to-core);
+       sign-off hold in shift at FF: engine +2.9 ps (R10); top met in flat
+       timing (+0.1 ps, R11); the scan shift simulation passes on every chain
+       of both routed levels
    * - R13
      - Two lanes retire 15.9 updates per cycle, under the goal.
      - minor

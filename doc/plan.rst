@@ -733,7 +733,10 @@ south edges, half A north and half B south. Each bank's low and high macros
 face each other across a shared pin channel, because the macro pins are on one
 long edge on M4. The lanes, arbitration and gather sit in the middle band. The
 engines route on M1 to M5 and bring their supply up to M5 straps, their power
-pins. The top routes signals on M1 to M7 and keeps M8 and M9 for power. Bit
+pins. The top routes signals on M1 to M7 and keeps M8 and M9 for power. At both
+levels M1 carries only the cells' pins and rails, and signal wires start on
+M2, because a router wire on M1 across an input pin leaves the pin's via0
+inside wider metal, which the kit's deck forbids (V0.M1.AUX.3). Bit
 ``i`` of the pass-through runs straight down on M7 over both engine rows.
 
 Budgets
@@ -753,3 +756,25 @@ Static IR drop: at most 3% per rail in total, 1.0% in the engine and 2.0% in
 the top, with 2.5 mW per SRAM macro on top of its Liberty power.
 
 Vt mix: SLVT at most 28% of the cells at each level. LVT and RVT are free.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``eda6990``, after the routed layouts of both
+levels, their whole sign-off runs, the scan shift simulation, flat timing and
+the four-state reset check had been run on it. From then on an RTL change
+needs a reason from a report, a review or a failing test, and is recorded with
+it. The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+   * - ``bp_engine``
+     - 114.156 x 142.560 um
+     - 113.076 x 141.480 um
+   * - ``sawfly_bp``
+     - 516.588 x 321.120 um
+     - engines and 12 um channels, as above

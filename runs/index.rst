@@ -97,3 +97,33 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - 3 markers
      - die 16,274 um2, 78.2 mW
      - ``r08_engine_signoff.rst``
+   * - R09
+     - ``bp_engine``
+     - power and IR at the top's landings
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drop 2.54 mV (0.36%), 79.1 mW
+     - ``r09_engine_ir_landings.rst``
+   * - R10
+     - ``bp_engine``
+     - whole sign-off, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - die 16,274 um2, 78.2 mW
+     - ``r10_engine_signoff.rst``
+   * - R11
+     - ``sawfly_bp``
+     - routed, GDS, flat timing
+     - -74.0
+     - -1,199
+     - +0.1
+     - 6,020
+     - -
+     - die 165,886 um2, 74,553 cells
+     - ``r11_top_route.rst``

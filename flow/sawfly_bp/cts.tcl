@@ -56,6 +56,11 @@ set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -placement
 
+# the engines' test_mode pins get a net of their own, apart from the selects of
+# the clock multiplexers, whose net design repair leaves as it is
+insert_buffer -load_pins [get_pins u_engine_*/test_mode] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name test_mode_engines -net_name test_mode_engines
+
 # scan enable and test mode trees
 # case analysis holds scan_en and test_mode in the functional mode, and a
 # constant net keeps all its loads, so the limits are repaired with them free

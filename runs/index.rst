@@ -127,3 +127,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - -
      - die 165,886 um2, 74,553 cells
      - ``r11_top_route.rst``
+   * - R12
+     - ``sawfly_bp``
+     - whole sign-off
+     - -81.5
+     - -1,992
+     - +1.8
+     - 6,020
+     - 6,984 markers
+     - die 165,886 um2, 688.0 mW
+     - ``r12_top_signoff.rst``

@@ -23,18 +23,18 @@ Figures come from the runs named; the records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 714 ps | engine +25.7 ps (sign-off); top -74.0 ps in the layout, -89.8 ps flat | R10, R11, R12 |
-| hold at FF, both modes | met | engine +2.9 ps (sign-off); top +0.1 ps in the layout, func -3.6 ps and shift +0.1 ps flat | R10, R11, R12 |
+| core clock, setup at SS | 714 ps | engine +25.7 ps (sign-off); top -81.5 ps (sign-off, R12 second run), -69.6 ps in the final layout, -80.6 ps flat | R10, R12 |
+| hold at FF, both modes | met | engine +2.9 ps (sign-off); top +1.8 ps (sign-off, R12 second run), +4.9 ps in the final layout and flat in both modes | R10, R12 |
 | throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R10 |
 | cells per engine | about 34,000 | 21,905 after synthesis, 29,237 routed | R10 |
-| cells in the top | about 30,000 | 34,878 after synthesis, 74,553 routed | R11 |
-| SLVT share | at most 28% per level | engine 2.4%, top 18.8% routed | R10, R11 |
+| cells in the top | about 30,000 | 34,878 after synthesis, 78,284 routed | R12 |
+| SLVT share | at most 28% per level | engine 2.4%, top 18.3% routed | R10, R12 |
 | engine utilization | 63% | 65.0% routed | R10 |
 | outline, channels | about 1.6:1, at most 12 um | 516.6 x 321.1 um (1.61:1), widest channel 12.00 um | R04, R11 |
 | edges, macro orientation, layers | as specified | floorplan check passes at both levels | R11 |
 | full scan | every flop | 4 chains of 1,702 per engine, 16 of 4,203 to 4,204 at the top, 26 lockup latches; the shift simulation passes on every chain | R10, R11 |
-| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | engine 0.47% at the top's landings; top 6.1% (VDD) and 7.5% (VSS) | R09, R10, R12 |
-| DRC and LVS | no error beyond a stock block's | engine passes both; top: LVS and DRC see the engines' SRAM supply vias | R10, R12 |
+| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | engine 0.47% at the top's landings; top 6.15% (VDD) and 6.64% (VSS) | R09, R10, R12 |
+| DRC and LVS | no error beyond a stock block's | engine passes both; top: LVS passes, DRC finds M4.W.3 and M4.S.2 markers on the engines' SRAM supply vias | R10, R12 |
 | sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS; top fails | R10, R12 |
 
 ## Sign-off and open items
@@ -61,7 +61,7 @@ test target or pytest file.
 Known weaknesses: the top misses setup on its stream input paths, where a
 port path counts from one register's clock with no common-path credit and the
 5% derates on a 500 ps tree cost about 50 ps; the east ring is 71% full
-against the plan's 30%; the top's global route overflows before repair (6,020
+against the plan's 30%; the top's global route overflows before repair (6,087
 tracks) although the router ends clean; the engine's hold margin of 2.9 ps is
 thin against flat timing, which reads hold a few picoseconds worse; the DRC
 deck runs on a sample of windows (36 of 180 on the engine).

@@ -2,7 +2,7 @@ R10 engine signed off
 =====================
 
 ``signoff run signoff/bp_engine.toml -j 6 --record`` on the engine built from
-commit ``e04d1d0`` ended with ``SIGNOFF PASS bp_engine: 27 passed``. Its
+commit ``478e053`` ended with ``SIGNOFF PASS bp_engine: 27 passed``. Its
 figures are the engine's rows of ``runs/signoff.csv``.
 
 Since R08 the engine has changed in four ways. The flops are stitched into four

@@ -19,7 +19,10 @@ IR drop and DRC markers on the engines' SRAM supply vias.
 
 ## Targets and results
 
-Figures come from the runs named; the records are in `runs/`.
+Figures come from the runs named; the records are in `runs/`. The engine's
+sign-off figures are from R10, on the layout of commit `478e053`; the top's are
+from R12, on the layouts of `462a73c` (second run) and `9e234fa` (third run),
+and the final layout's own reports and flat timing are of `9e234fa`.
 
 | target | specification | measured | run |
 |---|---|---|---|

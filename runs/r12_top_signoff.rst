@@ -34,34 +34,54 @@ layout, ended::
 Electrical still failed on ``test_mode``, whose input buffer drove the
 engines' pins on the net of the clock multiplexers' selects, which design
 repair leaves alone. ``9e234fa`` gives the engines' pins a buffered net of
-their own, and the third run is on that layout.
+their own, and the third run, on that layout, passes electrical::
+
+   PASS  electrical   13 of 13 items passed, 2093 s
+   OPEN  slack        35 of 36 items passed, 2095 s
+           fail setup/func/SS: -0.069899 ns (at least 0), s_vox_tvalid to u_east_vox_skid.head[40]$_DFFE_PP_/D; 44 of 17989 endpoints miss, by 0.6074 ns in all
+   OPEN  ir           0 of 2 items passed, 1338 s
+   OPEN  drc          3 of 5 items passed, 3250 s
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - second run (``462a73c``)
-   * - setup at SS, func (128 of 17,989 endpoints miss, 1.99 ns in all)
-     - -81.5 ps
+     - third run (``9e234fa``)
+   * - setup at SS, func
+     - -81.5 ps, 128 endpoints, 1.99 ns in all
+     - -69.9 ps, 44 endpoints, 0.61 ns in all
    * - hold at FF, func and shift
      - +1.8 ps
+     - met
    * - setup at SS, shift
      - +659.3 ps
+     - met
+   * - electrical
+     - 6 slew items fail on ``test_mode``
+     - passes
    * - port register skew at SS, core_clk and scan_clk
      - 23.1 ps and 25.1 ps (limit 35.7 ps and 500 ps)
+     - -
    * - clock latency and skew at SS
      - 514 ps, 58 ps
+     - -
    * - static drop
      - VDD 6.15% (43 mV at ``u_engine_3``), VSS 6.64% (46.5 mV in the east
        ring), limit 2.0%
+     - VDD 6.14%, VSS 6.72% (47 mV in the east ring)
    * - power on the workload (TT), of it in the engines
      - 688.0 mW, 625.6 mW
+     - -
    * - DRC markers beyond a stock block's
      - 6,932 M4.W.3 and 52 M4.S.2
+     - 6,924 M4.W.3 and 52 M4.S.2
    * - lines, branches, mutants (all, control)
      - 100%, 100%, 90%, 90%
+     - mutants pass
    * - placed cells, utilization
      - 62,373, 84.9%
+     - -
 
 The setup misses are input paths from ``s_vox_tdata`` and ``s_vox_tvalid`` into
 the skid registers of the east ring. The drop comes mostly from the engines'

@@ -13,9 +13,10 @@ copies of one hardened engine.
 ![routed top](runs/sawfly_bp_final.png)
 
 The block is **not signed off**. The engine is: its whole sign-off run ends in
-SIGNOFF PASS (R10). The top is routed, with a GDS, and its whole sign-off run
-(R12) fails on the items that `signoff/pending` lists: setup at SS, the static
-IR drop and DRC markers on the engines' SRAM supply vias.
+SIGNOFF PASS (R10). The top is routed, with a GDS. Its last whole sign-off run
+(R12, third run) passes electrical, which the second had failed, and leaves
+open the items that `signoff/pending` lists: setup at SS, the static IR drop
+and DRC markers on the engines' SRAM supply vias.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ and the final layout's own reports and flat timing are of `9e234fa`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 714 ps | engine +25.7 ps (sign-off); top -81.5 ps (sign-off, R12 second run), -69.6 ps in the final layout, -80.6 ps flat | R10, R12 |
+| core clock, setup at SS | 714 ps | engine +25.7 ps (sign-off); top -69.9 ps (sign-off, R12 third run), -80.6 ps flat | R10, R12 |
 | hold at FF, both modes | met | engine +2.9 ps (sign-off); top +1.8 ps (sign-off, R12 second run), +4.9 ps in the final layout and flat in both modes | R10, R12 |
 | throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R10 |
 | cells per engine | about 34,000 | 21,905 after synthesis, 29,237 routed | R10 |
@@ -36,7 +37,7 @@ and the final layout's own reports and flat timing are of `9e234fa`.
 | outline, channels | about 1.6:1, at most 12 um | 516.6 x 321.1 um (1.61:1), widest channel 12.00 um | R04, R11 |
 | edges, macro orientation, layers | as specified | floorplan check passes at both levels | R11 |
 | full scan | every flop | 4 chains of 1,702 per engine, 16 of 4,203 to 4,204 at the top, 26 lockup latches; the shift simulation passes on every chain | R10, R11 |
-| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | engine 0.47% at the top's landings; top 6.15% (VDD) and 6.64% (VSS) | R09, R10, R12 |
+| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | engine 0.47% at the top's landings; top 6.14% (VDD) and 6.72% (VSS) | R09, R10, R12 |
 | DRC and LVS | no error beyond a stock block's | engine passes both; top: LVS passes, DRC finds M4.W.3 and M4.S.2 markers on the engines' SRAM supply vias | R10, R12 |
 | sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS; top fails | R10, R12 |
 

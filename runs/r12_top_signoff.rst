@@ -41,6 +41,7 @@ their own, and the third run, on that layout, passes electrical::
            fail setup/func/SS: -0.069899 ns (at least 0), s_vox_tvalid to u_east_vox_skid.head[40]$_DFFE_PP_/D; 44 of 17989 endpoints miss, by 0.6074 ns in all
    OPEN  ir           0 of 2 items passed, 1338 s
    OPEN  drc          3 of 5 items passed, 3250 s
+   SIGNOFF OPEN sawfly_bp (not signed off): 26 passed; open: ir, drc, slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -14,8 +14,8 @@ copies of one hardened engine.
 
 The block is **not signed off**. The engine is: its whole sign-off run ends in
 SIGNOFF PASS (R10). The top is routed, with a GDS. Its last whole sign-off run
-(R12, third run) passes electrical, which the second had failed, and leaves
-open the items that `signoff/pending` lists: setup at SS, the static IR drop
+(R12, third run) ends in SIGNOFF OPEN: 26 checks pass, and open are the items
+that `signoff/pending` lists: setup at SS, the static IR drop
 and DRC markers on the engines' SRAM supply vias.
 
 ## Targets and results

@@ -36,7 +36,8 @@ flat-timing: | $(MACRO_DIR)/macros.mk
 		echo "flat timing: summary in $(FLAT_DIR)/summary.json"; test $$failed -eq 0
 
 # bad inputs that must each fail: no top parasitics, an engine netlist without
-# the engine, and constraints on a clock port that does not exist
+# the engine, constraints on a clock port that does not exist, and constraints
+# whose port budgets do not count from the mean arrival
 FLAT_TEST := $(FLAT_DIR)/test
 flat-timing-test: | $(MACRO_DIR)/macros.mk
 	rm -rf $(FLAT_TEST)
@@ -55,6 +56,13 @@ flat-timing-test: | $(MACRO_DIR)/macros.mk
 	! cmp -s $(FLAT_TEST)/broken.sdc constraints/sawfly_bp.func.sdc
 	@if $(call flat_run,func,slow,$(FLAT_TOP_NETLIST),$(call flat_top_spef,slow),$(FLAT_ENGINE_NETLIST),$(call flat_engine_spef,slow),$(FLAT_TEST)/constraints,FLAT_SDC=$(FLAT_TEST)/broken.sdc); \
 		then echo "flat timing passed constraints that do not read"; exit 1; fi
-	grep '^FAULT: .* does not read cleanly' $(FLAT_TEST)/constraints/func_slow.rpt
+	grep '^FAULT: .* does not read' $(FLAT_TEST)/constraints/func_slow.rpt
+	@echo "flat timing: constraints whose port budgets name no mean arrival, which must fail"
+	mkdir -p $(FLAT_TEST)/budgets
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' constraints/sawfly_bp.func.sdc > $(FLAT_TEST)/fixed.sdc
+	! grep -q at_mean_arrival $(FLAT_TEST)/fixed.sdc
+	@if $(call flat_run,func,slow,$(FLAT_TOP_NETLIST),$(call flat_top_spef,slow),$(FLAT_ENGINE_NETLIST),$(call flat_engine_spef,slow),$(FLAT_TEST)/budgets,FLAT_SDC=$(FLAT_TEST)/fixed.sdc); \
+		then echo "flat timing passed port budgets that do not follow the mean arrival"; exit 1; fi
+	grep '^FAULT: .* calls no at_mean_arrival' $(FLAT_TEST)/budgets/func_slow.rpt
 	rm -rf $(FLAT_TEST)
 	@echo "flat-timing-test: PASS"

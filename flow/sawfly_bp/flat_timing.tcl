@@ -296,12 +296,78 @@ if {[llength $unannotated] + [llength $partial] > $limit} {
   fault "[llength $unannotated] drivers without parasitics and [llength $partial] in part"
 }
 
+# clock arrival at a rising-edge clock pin, midway between early and late
+proc mid_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 # constraints
 # read with the tree built, so that the port budgets follow its mean arrival.
 # An object that is not found is only a warning there, so every message of the
 # read fails the run, but those of the parasitics that the first timing brings
+#
+# The port budgets are the top's interface, and sign-off times the top with the
+# engines as macros, so its budgets count from the register nearest the mean
+# arrival over the top's own registers. Read flat, the same constraints would
+# count the engines' registers into that mean too and move every port budget.
+# The constraints are therefore read from a copy in which each at_mean_arrival
+# is flat_top_arrival below: the same rule over the registers outside the
+# block instances (rising-edge flops; macros, clock gates and latches left out)
+proc flat_top_arrival {clock} {
+  global instances
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  foreach other [all_clocks] {
+    if {![get_property $other is_virtual]} {
+      set_propagated_clock $other
+    }
+  }
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $instances} continue
+    set cell [get_property $pin instance]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set gate 0
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {$gate} continue
+    set time [mid_arrival $pin]
+    if {$time ne ""} {
+      dict set times $name $time
+    }
+  }
+  if {![dict size $times]} {
+    error "flat_top_arrival: $clock reaches no register of the top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
+  set ranked [lmap {name time} $times {list [expr {abs($time - $mean)}] $name}]
+  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  set ::flat_top_reference($clock) [list $best $mean [dict size $times]]
+  return [list -clock $clock -reference_pin [get_pins $best]]
+}
+
 set ::clock_tree_built 1
-if {[catch {with_output_to_variable text {read_sdc $sdc}} message]} {
+set flat_sdc [file join $out_dir $run.in.sdc]
+set replaced [regsub -all {\mat_mean_arrival\M} [read_text $sdc] flat_top_arrival text]
+if {!$replaced} {
+  fault "$sdc calls no at_mean_arrival, so its port budgets can't be set as sign-off sets them"
+  finish
+}
+set output [open $flat_sdc w]
+puts $output $text
+close $output
+section "constraints copied" "  $sdc, with $replaced at_mean_arrival replaced by flat_top_arrival, in $flat_sdc"
+if {[catch {with_output_to_variable text {read_sdc $flat_sdc}} message]} {
   fault "$sdc does not read: $message"
   finish
 }
@@ -365,15 +431,7 @@ section slack [format "  %s worst %.1f ps, total %.1f ps, %d endpoints failing\n
   [dict get $figures capacitance_violations] [dict get $figures fanout_violations]]
 
 # clock arrival at every rising-edge flop and SRAM clock pin, midway between
-# early and late
-proc mid_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
+# early and late (mid_arrival above)
 
 set arrivals {}
 foreach clock [all_clocks] {
@@ -475,9 +533,8 @@ foreach bus [lsort [dict keys $bus_registers]] {
 section "clock insertion delay at the registers, ps" [join $lines \n]
 dict set figures clocks [json_object $clock_figures 2]
 
-# the port budgets refer to the flop nearest the mean over every flop that a
-# clock reaches, the engines' included, whereas the top's own layout and
-# sign-off see the engines as macros and take the mean over the top's flops
+# the port budgets refer to the flop nearest the mean over the top's own flops,
+# as sign-off sets them (see the constraints above)
 set written [file join $out_dir $run.sdc]
 write_sdc $written
 set references {}
@@ -494,8 +551,13 @@ dict for {clock_name pins} $references {
     set time [lindex [dict get $arrivals $pin] 1]
     set offset [expr {[dict exists $top_mean $clock_name] ? $time - [dict get $top_mean $clock_name] : 0.0}]
     lappend lines [format "  %-9s %-60s %7.1f ps, %6.1f ps after the top's own flops" $clock_name $pin $time $offset]
-    dict set reference_figures $clock_name [json_object [dict create pin $pin arrival_ps $time \
-      after_top_flops_ps $offset] 3]
+    set chosen [dict create pin $pin arrival_ps $time after_top_flops_ps $offset]
+    if {[info exists ::flat_top_reference($clock_name)]} {
+      lassign $::flat_top_reference($clock_name) chosen_pin chosen_mean chosen_count
+      lappend lines [format "  %-9s chosen over %d registers of the top, mean %.1f ps" "" $chosen_count $chosen_mean]
+      dict set chosen registers $chosen_count mean_ps $chosen_mean
+    }
+    dict set reference_figures $clock_name [json_object $chosen 3]
   }
 }
 section "port budget reference pins" [expr {[llength $lines] ? [join $lines \n] : "  none"}]

@@ -103,3 +103,19 @@ handoff-test: $(HANDOFF_NETLISTS)
 	rm -rf $(HANDOFF_TEST)
 	$(PYTHON) checks/withdrawn_macros.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(HANDOFF_NETLISTS)
 	@echo "handoff-test: PASS"
+
+# the top's clock latency table of the integration notes, from the hand-off views: one
+# session a mode and corner, then the table with the top's own views' clock tree range
+CLOCK_TABLE := $(HANDOFF)/clock_table
+CLOCK_TABLE_RUN ?= this build
+.PHONY: clock-table
+clock-table: $(HANDOFF_FILES)
+	@mkdir -p $(CLOCK_TABLE)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		echo "clock table: $$mode $$corner"; \
+		$(call layout_environment,sawfly_bp) CLOCK_TABLE_MODE=$$mode CLOCK_TABLE_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+			CLOCK_TABLE_OUT=$(CLOCK_TABLE)/$${mode}_$${corner}.txt \
+			$(call place_and_route,flow/sawfly_bp/clock_table.tcl,$(CLOCK_TABLE)/$${mode}_$${corner}.log) > /dev/null \
+			|| { tail -5 $(CLOCK_TABLE)/$${mode}_$${corner}.log; exit 1; }; done; done
+	$(PYTHON) flow/clock_table.py --arrivals $(CLOCK_TABLE) --handoff $(HANDOFF) --run '$(CLOCK_TABLE_RUN)' > $(CLOCK_TABLE)/table.rst
+	@cat $(CLOCK_TABLE)/table.rst

@@ -145,7 +145,7 @@ sawfly_bp_MACRO_GDS = $(BUILD)/bp_engine/pnr/final.gds
 stream_inputs = $(if $(filter final,$(2)),flow/lib/merge_gds.py $(wildcard $($(1)_MACRO_GDS)))
 
 # a stage reads its own script and every other script of its level that is not a stage
-NON_STAGE_SCRIPTS := image picture report abstract netlist flat_timing clock_table
+NON_STAGE_SCRIPTS := image picture report abstract netlist flat_timing clock_table arrivals
 stage_scripts = $(wildcard flow/$(1)/$(2).tcl flow/lib/$(2).tcl) $(filter-out $(foreach folder,$(1) lib,$(patsubst %,flow/$(folder)/%.tcl,$($(1)_STAGES) $(NON_STAGE_SCRIPTS))),$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl))
 
 layout_environment = NETLIST=$($(1)_NETLIST) SDC_FILE=constraints/$(1).func.sdc \

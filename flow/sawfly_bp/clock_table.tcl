@@ -33,14 +33,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-proc mid_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
+source [file join [file dirname [info script]] .. lib arrivals.tcl]
 
 set lines {}
 foreach clock [all_clocks] {
@@ -51,18 +44,7 @@ foreach clock [all_clocks] {
   # the top's own rising-edge flops: the engines, the SRAMs and the clock gates are no flops of the top
   set times {}
   set untimed 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_property $pin instance]
-    set ref [get_property $cell ref_name]
-    if {$ref eq $block || [string match fakeram* $ref]} continue
-    set gate 0
-    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $out]} {
-        set gate 1
-      }
-    }
-    if {$gate} continue
-    set time [mid_arrival $pin]
+  foreach time [dict values [top_flop_arrivals $clock $block {}]] {
     if {$time eq ""} {
       incr untimed
     } else {

@@ -296,15 +296,7 @@ if {[llength $unannotated] + [llength $partial] > $limit} {
   fault "[llength $unannotated] drivers without parasitics and [llength $partial] in part"
 }
 
-# clock arrival at a rising-edge clock pin, midway between early and late
-proc mid_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
+source [file join [file dirname [info script]] .. lib arrivals.tcl]
 
 # constraints
 # read with the tree built, so that the port budgets follow its mean arrival.
@@ -329,19 +321,7 @@ proc flat_top_arrival {clock} {
     }
   }
   set times {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {[lindex [split $name /] 0] in $instances} continue
-    set cell [get_property $pin instance]
-    if {[string match fakeram* [get_property $cell ref_name]]} continue
-    set gate 0
-    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $out]} {
-        set gate 1
-      }
-    }
-    if {$gate} continue
-    set time [mid_arrival $pin]
+  dict for {name time} [top_flop_arrivals $clock "" $instances] {
     if {$time ne ""} {
       dict set times $name $time
     }

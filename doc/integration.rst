@@ -7,10 +7,10 @@ four copies of the top. Ports, registers and the behaviour seen at them are
 given in the Sawfly-BP interface manual, and the arithmetic, clocking and
 floorplan in the Sawfly-BP specification.
 
-This is release 1.0. The engine is signed off: its whole sign-off ends in
-SIGNOFF PASS (run record R17). The top is not signed off: in R17 its whole
-sign-off ends in SIGNOFF FAIL, with hold in shift mode at FF missed by 2.0 ps
-on six ``s_vox`` input paths, as listed under open items below.
+This is release 1.0. Both levels are signed off: one ``make signoff`` from a
+clean checkout ends in SIGNOFF PASS for the engine and for the top (run record
+R19), and the figures below come from that run unless another run is named.
+The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -70,8 +70,9 @@ sixteen ``fakeram7_256x32`` macros. The SRAM macro has no layout in the kit,
 so its cells in both GDS files are empty and must be replaced by the memory
 release's layout when the chip is merged. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same wires. The SDC files
-source the sign-off command's SDC helper, which places each port budget at the
-mean clock arrival of the port registers. They are read with the Tcl variable
+source the sign-off command's SDC helper, which counts each port budget from
+the register whose clock arrival lies nearest the mean over the level's own
+registers, with the SRAMs and, at the top, the engines left out as macros. They are read with the Tcl variable
 ``clock_tree_built`` set to 1, as after the clock tree, so that the helper
 propagates the clocks and measures that arrival on the built tree.
 
@@ -153,18 +154,17 @@ west ring, selected by ``test_mode``, pass ``scan_clk`` to both domains in
 shift mode. Sign-off takes 21 ps of setup and 8 ps of hold uncertainty on
 every clock.
 
-The latencies below are read from the hand-off views that ``make handoff``
-built from the flow of commit ``e56eb9e``. The netlist, the SPEF of the corner
-and the mode's constraints were read in one session a corner, with the engines
-by their hand-off Liberty views. Each register's arrival is the mean of its
-early and late arrival with the 5% derates. The spread is that of those means
-over the top's own flops, and the engine figure is the arrival at the eight
-engines' clock pins. The model's range is the minimum and maximum clock tree
-path of the top's timing view at a 20 ps input slew, which reaches into the
-engines. In shift mode the timer passes no edge through a clock gate whose test
-enable is held high, so the 1,946 flops behind such gates are left out of the
-scan_clk rows. These figures follow the layout and will move as its timing is
-closed.
+The latencies below are read from the hand-off views of run record R19 by
+``make clock-table``: the netlist, the SPEF of the corner and the mode's
+constraints are read in one session a mode and corner, with the engines by
+their hand-off Liberty views. Each register's arrival is the mean of its early
+and late arrival with the 5% derates. The spread is that of those means over
+the top's own flops (10,897 on ``clk``, 1,911 on ``pclk`` and 12,808 on
+``scan_clk``), and the engine figure is the arrival at the eight engines'
+clock pins. The model's range is the least and most clock tree path of the
+top's own timing view at a 20 ps input slew, which reaches into the engines.
+Flat timing, with the engines' netlists and parasitics, reads the same means
+at FF (322.6 ps on ``clk``, 331.1 ps on ``scan_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -175,69 +175,65 @@ closed.
      - engine clock pins
      - model's range
    * - ``clk``, SS
-     - 482.3 ps
-     - 47.6 ps
-     - 247.6 to 265.7 ps
-     - 389.7 to 530.7 ps
+     - 501.8 ps
+     - 54.1 ps
+     - 261.3 to 273.0 ps
+     - 449.7 to 538.3 ps
    * - ``clk``, TT
-     - 365.4 ps
-     - 28.9 ps
-     - 187.0 to 206.1 ps
-     - 292.6 to 405.8 ps
+     - 386.8 ps
+     - 52.4 ps
+     - 196.2 to 214.0 ps
+     - 335.1 to 423.4 ps
    * - ``clk``, FF
-     - 300.2 ps
-     - 33.4 ps
-     - 152.5 to 173.2 ps
-     - 236.9 to 335.4 ps
+     - 322.6 ps
+     - 52.1 ps
+     - 159.8 to 182.3 ps
+     - 270.6 to 358.0 ps
    * - ``pclk``, SS
-     - 453.5 ps
-     - 21.7 ps
+     - 454.4 ps
+     - 12.0 ps
      -
-     - 416.8 to 472.1 ps
+     - 411.8 to 468.4 ps
    * - ``pclk``, TT
-     - 338.6 ps
-     - 9.1 ps
+     - 346.1 ps
+     - 21.3 ps
      -
-     - 308.9 to 351.1 ps
+     - 312.1 to 363.4 ps
    * - ``pclk``, FF
-     - 273.5 ps
-     - 13.3 ps
+     - 284.1 ps
+     - 26.8 ps
      -
-     - 245.6 to 287.7 ps
+     - 254.4 to 302.9 ps
    * - ``scan_clk``, SS
-     - 500.7 ps
-     - 49.0 ps
-     - 263.4 to 281.6 ps
-     - 406.3 to 547.2 ps
+     - 524.0 ps
+     - 54.1 ps
+     - 285.8 to 297.4 ps
+     - 470.1 to 565.1 ps
    * - ``scan_clk``, TT
-     - 378.5 ps
-     - 28.6 ps
-     - 198.6 to 217.7 ps
-     - 305.2 to 418.2 ps
+     - 400.5 ps
+     - 57.8 ps
+     - 212.6 to 230.5 ps
+     - 353.6 to 442.8 ps
    * - ``scan_clk``, FF
-     - 310.2 ps
-     - 27.8 ps
-     - 161.6 to 182.3 ps
-     - 247.1 to 345.2 ps
+     - 331.1 ps
+     - 64.1 ps
+     - 171.6 to 194.0 ps
+     - 285.5 to 372.6 ps
 
-The table above was read from the hand-off views of the layout of
-``e56eb9e``. On the layout of R17, flat timing reads the top's flops at a mean
-of 501.8 ps (474.9 to 529.0 ps) on ``clk`` at SS and 322.6 ps (299.3 to
-351.5 ps) at FF, and 524.0 ps and 331.1 ps on ``scan_clk``; the engine's flops
-sit 208 ps after its clock pin at SS and 122 ps at FF (run record R14).
-
-Inside the engine, read the same way from its own views, the flops sit
-249.8 ps after its clock pin at SS, 186.2 ps at TT and 150.8 ps at FF, with a
-spread of 20.3, 16.4 and 13.8 ps. The engines' flops therefore arrive 15 to
-33 ps after the top's mean at SS.
+Inside the engine, flat timing of R19 (the engines' routed netlists and
+parasitics) puts the flops' mean 208.6 to 212.9 ps after each engine's clock
+pin at SS and 122.1 to 123.9 ps at FF, with a spread of 16.4 and 9.5 ps. The
+engines' flops therefore arrive 15.9 to 29.1 ps before the top's mean at SS,
+and 17.7 to 38.8 ps before it at FF. The engine's tree at TT was not read
+flat.
 
 Port budgets
 ------------
 
 A budget is the time that the outside of the block may take, counted from the
-mean clock arrival at the block's port registers. A neighbour whose registers
-are clocked at that arrival, about 482 ps after ``clk`` at SS, sees the whole
-budget. The minimum delay is 0 on every port, so for hold the outside path must
+clock arrival at the register nearest the mean arrival over the top's own
+registers (in R19, 501.8 ps after ``clk`` at SS and 322.6 ps at FF). A
+neighbour whose registers are clocked at that arrival sees the whole budget. The minimum delay is 0 on every port, so for hold the outside path must
 be no shorter than the time by which the neighbour's clock arrives before that
 mean. Every input is captured by a register next to its pin and every output
 leaves from one, and no input reaches an output without a register. Ports are
@@ -278,10 +274,10 @@ timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 ``rst_n`` and ``presetn`` are asynchronous. Each reaches only the first stage
 of its synchronizer, within 714 ps of the pin and with no hold check.
 
-Setup is met at SS in both modes and hold at FF in the functional mode (run
-record R17). In shift mode six ``s_vox`` input paths miss hold at FF by up to
-2.0 ps, so until that closes the outside path of ``s_vox`` in shift must be
-2 ps longer than the budget asks.
+Setup is met at SS and hold at FF in both modes (run record R19). The least
+hold margin is 0.26 ps, in shift mode on ``s_vox`` input paths, so an outside
+path that meets the budget's minimum of 0 exactly leaves almost nothing
+there.
 
 Resets
 ------
@@ -351,8 +347,8 @@ cells, and 1.0% in each engine, from the top's M6 landings to its cells. The
 top's drop is judged with every M9 strap held at the supply along its whole
 length, so the chip's grid must feed each strap along its length, and its own
 drop up to the straps is not part of the block's 3%. The engine's drop is
-judged with its supply fed at the 273 VDD and 273 VSS points where the top's
-M6 stripes land on its straps (run record R09).
+judged with its supply fed at the 399 VDD and 399 VSS points where the top's
+M6 stripes land on its straps (run records R16 and R19).
 
 .. list-table::
    :header-rows: 1
@@ -394,27 +390,27 @@ Every flip-flop is a scan flop, and the block has sixteen chains from
    * - chains
      - length
      - contents
-   * - 0, 2, 4, 6, 7, 9, 11, 13, 15
-     - 4,204 flops
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - 4,204 flops, not inverting
      - two engine chains of 1,702 and 800 of the top's flops
-   * - 1, 3, 5, 8, 10, 12, 14
-     - 4,203 flops
-     - two engine chains of 1,702 and 799 of the top's flops
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 4,205 flops, inverting
+     - two engine chains of 1,702 and 801 of the top's flops
 
 Each chain runs through two chains of one engine, then a lockup latch, the APB
 flops of its share with a second latch where the share has any, and its core
 flops. The 26 lockup latches (16 from an engine's tree to the top's, 10 from
-the APB tree to the core tree) hold each bit across a change of clock tree.
-Every scan flop's output inverts, so the chains of 4,203 flops invert. The
-order of every chain is in ``sawfly_bp.scan_chains.json``. The scan shift
-simulation flushes all sixteen chains of the routed top with both resets held
-high (run record R11).
+the APB tree to the core tree, in chains 0 to 3 and 10 to 15) hold each bit
+across a change of clock tree. Every scan flop's output inverts, so the chains
+of 4,205 flops invert. The order of every chain is in
+``sawfly_bp.scan_chains.json``. The scan shift simulation flushes all sixteen chains of the routed top with both resets held
+high and checks their order (run record R19).
 
 Power
 -----
 
 On the workload of two passes of a 256 x 64 image (7.57 us), the block draws
-687.8 mW at TT (R17). Each engine draws 78.0 mW (R17). The figures are
+687.8 mW at TT (R19). Each engine draws 78.0 mW (R19). The figures are
 estimates, because the SRAM power comes from its typical-only view with
 2.5 mW a macro added. Power was not computed at SS or FF.
 
@@ -427,21 +423,16 @@ Open items
    * - item
      - state
    * - hold in shift mode
-     - the top misses by 2.0 ps on six ``s_vox`` input paths (R17); the ECO
-       stage now loads the shift mode, and the run on that layout is R18
-   * - flat timing
-     - hold at FF misses by 17.0 ps (func) and 18.2 ps (shift) on port paths,
-       because flat timing counts the budgets from the mean of every register,
-       the engines' included (R17)
+     - met with 0.26 ps to spare on ``s_vox`` input paths (R19), which is thin
    * - global routing
      - 2,133 tracks over capacity before repair, although every net routes
-       with no violation (R16)
-   * - supply points
-     - the top's drop assumes every M9 strap fed along its length
+       with no violation (R16, R19)
    * - SRAM layout
      - the GDS cells of ``fakeram7_256x32`` are empty and must be replaced
        at the chip merge
    * - capture
      - ``test_mode`` high with ``scan_en`` low is not a timed mode
    * - drop at the bumps
-     - not run; the top's drop assumes each M9 strap fed along its length
+     - the top's drop is signed off with each M9 strap fed along its length;
+       fed at bumps 50 um apart the engines' load alone read 2.4% (R16), so
+       the chip judges it again with its own bump positions

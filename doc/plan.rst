@@ -26,30 +26,31 @@ Levels
      - module
      - placed as
      - requirements' estimate
-     - synthesized (R12)
-     - placed and routed (R10, R12)
+     - synthesized (R19)
+     - placed and routed (R19)
    * - view engine
      - ``bp_engine``
      - hardened partition, one abstract, instances ``u_engine_0`` to ``u_engine_7``
      - about 34,000 cells, 16 SRAM macros
      - 21,905 cells with ``LANES = 4``
-     - 29,237 cells, 16 SRAM macros
+     - 29,832 cells, 16 SRAM macros
    * - top
      - ``sawfly_bp``
      - top level
      - about 30,000 cells of its own
-     - 34,878 cells
-     - 78,284 cells
+     - 35,820 cells
+     - 75,327 cells
 
-Eight placed engines (233,896 cells) and the placed top (78,284 cells) come
-to 312,180 cells and 128 SRAM macros as placed, against the requirements'
-figure of about 300,000. The engine is built at the largest ``LANES`` the
-requirements accept, so its synthesized count below the estimate is not a
-missing function; the top's placed count is more than twice its synthesized
-count because of hold buffers on the tree stage (see R06 and R12). The
-``cells`` setting in each level's limits file is the size against which
-sign-off judges the synthesized count, set at twice each level's estimate as
-a ceiling; it does not restate the estimate.
+Eight routed engines (238,656 cells) and the routed top (75,327 cells) come
+to 313,983 cells and 128 SRAM macros, against the requirements' figure of
+about 300,000. The engine is built at the largest ``LANES`` the requirements
+accept, so its synthesized count below the estimate is not a missing
+function; the top's routed count is more than twice its synthesized count
+because of its 9,221 hold buffers and the buffers of the trees and of repair
+(see the clock latency budget below). The ``cells`` setting in each level's
+limits file is the size against which sign-off judges the synthesized count,
+set at twice each level's estimate as a ceiling; it does not restate the
+estimate.
 
 Engine ``k`` sits in row ``k / 4`` (row 0 north) and column ``k % 4``
 (column 0 west). All eight instances are placed R0.
@@ -1004,6 +1005,63 @@ Port registers are held to the mean. Building the registers behind ``pt_in``
 and ``s_sino`` 20 ps early, to take the derate's share off their hold, cost
 their setup more than it saved in hold buffers (R16).
 
+Achieved
+^^^^^^^^
+
+The routed layouts of R19 give the figures below, read by flat timing (both
+levels' routed netlists and parasitics, one corner a session) and by
+``make clock-table`` on the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - SS
+     - FF
+   * - mean latency at the top's registers (10,897 on ``clk``)
+     - at most 480 ps (SS), 310 ps (FF)
+     - 501.8 ps, 21.8 ps over
+     - 322.6 ps, 12.6 ps over
+   * - spread of the top's registers
+     - 20 ps either side of the mean
+     - 474.9 to 529.0 ps, -26.9 and +27.2 ps
+     - 299.3 to 351.5 ps, -23.3 and +28.9 ps
+   * - spread of the port registers (2,604 on ``clk``)
+     - within 35.7 ps of the mean (sign-off: 30 ps)
+     - 474.9 to 528.8 ps about a mean of 499.9 ps
+     - 299.3 to 351.3 ps about a mean of 321.4 ps
+   * - arrival at the engines' clock pins
+     - the register latency less the engine's insertion
+     - 261.3 to 273.0 ps
+     - 159.8 to 182.3 ps
+   * - engine insertion behind its pin
+     - about 200 ps at SS
+     - 208.6 to 212.9 ps
+     - 122.1 to 123.9 ps
+   * - engines' flops against the top's mean
+     - balanced
+     - 15.9 to 29.1 ps earlier
+     - 17.7 to 38.8 ps earlier
+
+The latency and the spread of the top's registers miss the budgets above by
+up to 22 ps and 9 ps. Both are met where sign-off judges them: every port
+register lies within 30 ps of the mean at every corner, and setup and hold
+close at both levels in sign-off and in flat timing (R19). The cost is in the
+port paths' margins, which the ECO stage closes; a shorter trunk from the
+west-ring multiplexer to the east ring would be the next lever.
+
+Hold buffers remain in the routed netlists as follows (R19): 2,760 in the
+engine, of which the logs count 664 at the tree stage and 2,096 at the route
+stage (1,052 of them in the repair on the routed wires), and 9,221 in the
+top, of which the logs count 5,740 at the tree stage, 3,299 at the route
+stage and 152 at the ECO stage. In the engine they follow from the SRAM inputs, which the
+macro's view gives a long hold time, and the engine's ports; in the top from
+the port inputs, whose budgets have a minimum of 0 and which lose about a
+tenth of the tree latency to the derates at FF (about 31 ps, with the 8 ps
+uncertainty on top). These causes are reasoned from the budgets; the hold
+cells were not counted path by path.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1144,7 +1202,8 @@ or pad positions as the top's power sources before its share can be taken as
 met.
 
 The engine's figures are from its run at the new landings, the top's from the
-layout of R16; the whole sign-off run of R17 judges both again.
+layout of R16; the whole sign-off runs of R17 and R19, on the same layouts,
+pass both.
 
 RTL freeze
 ----------

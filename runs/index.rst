@@ -197,3 +197,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 687.8 mW
      - ``r18_top_signoff.rst``
+   * - R19
+     - both
+     - release run, make signoff; release bars
+     - met
+     - 0
+     - +0.3 (top), +11.9 (engine)
+     - 2,133
+     - 0 beyond stock
+     - 687.8 mW, 5,426 s
+     - ``r19_release_run.rst``

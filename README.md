@@ -12,33 +12,39 @@ copies of one hardened engine.
 
 ![routed top](runs/sawfly_bp_layout.png)
 
-The picture shows the routed top of R17: the eight engines with their sixteen
-SRAM macros each (blue) and their cells (grey), and the top's registers
-(orange), buffers (red) and other logic (green) in the rings and channels.
+The picture shows the routed top of R17, whose layout R19 rebuilt unchanged:
+the eight engines with their sixteen SRAM macros each (blue) and their cells
+(grey), and the top's registers (orange), buffers (red) and other logic
+(green) in the rings and channels.
 
-This is release 1.0 of the hand-off. One `make signoff` from a clean checkout
-of `4605628` (R17) signed the engine off and failed the top on hold in shift
-mode by 2.0 ps. `ce149e0` loads the shift mode into the top's ECO stage, and
-the top's whole run on that layout (R18) ends in **SIGNOFF PASS**, so both
-levels are signed off, the top with 0.26 ps of hold to spare. A second clean
-`make signoff` on `ce149e0` was not run.
+This is release 1.0 of the hand-off, with its figures from R19: one
+`make signoff` from a clean checkout of `894aa58` with `build/` empty, which
+ends in **SIGNOFF PASS** at both levels, passes every one of the project's
+own checks and took 5,426 s. The release bars (`signoff run ... --release`),
+run at each level on the same build, end in SIGNOFF PASS at both levels
+(R19). The commits after `894aa58` change documents, CI and the script
+that writes the integration notes' clock table, and no input of a layout
+stage: `make clock-table` in R19's build ran with every stage up to date.
+Tag v1.0 marks the release commit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 714 ps | engine +28.4 ps; top met (latch paths at 0 ps) | R17 |
-| hold at FF, both modes | met | engine +11.9 ps; top +0.26 ps | R17, R18 |
-| throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R17 |
-| cells per engine | about 34,000 | 21,905 after synthesis, 29,832 routed | R17 |
-| cells in the top | about 30,000 | 35,820 after synthesis, 75,306 routed | R16, R17 |
-| SLVT share | at most 28% per level | engine 3.3%, top 16.8% | R16 |
-| outline | about 1.6:1, 12 um channels | 516.6 x 321.1 um, engine 114.2 x 142.6 um | R17 |
-| full scan | every flop | 4 chains of 1,702 per engine, 16 of 4,204 to 4,205 at the top; shift simulation passes with chain order checked | R17 |
-| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | both levels pass their shares (top 1.37% VDD, 1.54% VSS in R16) | R16, R17 |
-| DRC and LVS | no error beyond a stock block's | both levels pass | R15, R17 |
-| power on the workload | - | engine 78.0 mW, top 687.8 mW | R17 |
-| sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (R17); top SIGNOFF PASS (R18) | R17, R18 |
+| core clock, setup at SS | 714 ps | engine +28.4 ps; top met (latch paths at 0 ps) | R19 |
+| hold at FF, both modes | met | engine +11.9 ps; top +0.26 ps | R19 |
+| flat timing across the hierarchy | met | setup met at SS; hold +6.4 ps (func), +3.8 ps (shift) at FF | R19 |
+| throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R19 |
+| cells per engine | about 34,000 | 21,905 after synthesis, 29,832 routed | R19 |
+| cells in the top | about 30,000 | 35,820 after synthesis, 75,327 routed | R19 |
+| SLVT share | at most 28% per level | engine 3.3%, top 16.8% | R16, R19 |
+| outline | about 1.6:1, 12 um channels | 516.6 x 321.1 um, engine 114.2 x 142.6 um | R19 |
+| full scan | every flop | 4 chains of 1,702 per engine, 16 of 4,204 to 4,205 at the top; shift simulation passes with chain order checked | R19 |
+| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | both levels pass their shares (top 1.37% VDD, 1.54% VSS in R16) | R16, R19 |
+| DRC and LVS | no error beyond a stock block's | both levels pass | R19 |
+| power on the workload | - | engine 78.0 mW, top 687.8 mW | R19 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | R19 |
+| release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | R19 |
 
 ## Sign-off and open items
 
@@ -48,12 +54,10 @@ run each step of the flow are named in `tools/README.rst`.
 
 Open:
 
-- flat timing (`make flat-timing`, both netlists with their parasitics) meets
-  setup at SS and misses hold at FF by 17.0 ps (func) and 18.2 ps (shift) on
-  port paths, because it counts the port budgets from the mean of every
-  register, the engines' included, about 23 ps earlier than sign-off (R17);
+- the top's hold margin in sign-off is 0.26 ps (shift mode at FF, on `s_vox`
+  input paths): met, and thin (R19);
 - the top's global route overflows by 2,133 tracks before repair, although the
-  router ends clean (`signoff/pending`, R16);
+  router ends clean (`signoff/pending`, R16, R19);
 - the top's drop is judged with every M9 strap as an ideal source; fed at
   bumps 50 um apart it would read about 2.4% (doc/integration.rst);
 - the DRC deck runs on sampled windows (344 of 1,716 at the top);
@@ -61,6 +65,11 @@ Open:
   in small ways, and the ECO stage is what closes them (R16);
 - mutants that no test can catch are listed with their reasoning, unproved,
   in `tb/README.rst`.
+
+Flat timing (`make flat-timing`) reads both levels' routed netlists with their
+parasitics and the top's constraints, whose port budgets it counts from the
+top's own registers, as sign-off does when it times the engines by their
+views.
 
 ## RTL freeze
 
@@ -103,6 +112,7 @@ every testbench run in Verilator. Other targets:
 | `make early`, `make early-placed` | sign-off's early check on the netlists or placed levels |
 | `make scan-shift-LEVEL`, `make xcheck`, `make flat-timing` | the project's own checks of the routed levels |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF in both modes, SDCs, with the withdrawn-shape check on every netlist |
+| `make clock-table` | the top's clock latency table of the integration notes, from the hand-off views |
 | `make handoff-test` | the withdrawn-shape check fails on a hand-off netlist that holds the 256 x 64 shape |
 | `make pictures` | small pictures of both final layouts |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and the project's own checks |

@@ -22,9 +22,11 @@ This is release 1.0 of the hand-off, with its figures from R19: one
 ends in **SIGNOFF PASS** at both levels, passes every one of the project's
 own checks and took 5,426 s. The release bars (`signoff run ... --release`),
 run at each level on the same build, end in SIGNOFF PASS at both levels
-(R19). The commits after `894aa58` change documents, CI and the script
-that writes the integration notes' clock table, and no input of a layout
-stage: `make clock-table` in R19's build ran with every stage up to date.
+(R19). The commits after `894aa58` change documents, CI, the script that
+writes the integration notes' clock table and a procedure that flat timing now
+shares with it, and no input of a layout stage: in R19's build
+`make clock-table` ran with every stage up to date, and flat timing read the
+same figures again.
 Tag v1.0 marks the release commit.
 
 ## Targets and results

@@ -362,12 +362,12 @@ M6 stripes land on its straps (run records R16 and R19).
      - 1.37% (9.59 mV)
      - 1.54% (10.8 mV)
      - 2.0%
-     - R16
+     - R19
    * - ``bp_engine``
-     - 0.39% (2.76 mV)
-     - 0.43% (3.02 mV)
+     - 0.54% (3.79 mV)
+     - 0.43% (2.98 mV)
      - 1.0%
-     - R16
+     - R19
 
 These figures are estimates, because the current comes from the SRAM's
 typical-only view. The top's figure holds every M9 strap at the supply along

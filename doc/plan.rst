@@ -1181,11 +1181,11 @@ own run spreads the same current along the straps, as its cells draw it.
      - drop
      - worst place
    * - ``bp_engine``, VDD
-     - 2.76 mV (0.39%)
-     - ``clkbuf_leaf_4_clk`` (29.1, 52.7)
+     - 3.79 mV (0.54%)
+     - ``clkbuf_leaf_38_clk`` (1.2, 66.7)
    * - ``bp_engine``, VSS
-     - 3.02 mV (0.43%)
-     - ``clkbuf_leaf_50_clk`` (112.4, 67.0)
+     - 2.98 mV (0.43%)
+     - ``clkbuf_leaf_36_clk`` (112.6, 61.6)
    * - ``sawfly_bp``, VDD
      - 9.59 mV (1.37%)
      - ``u_engine_6`` (322.9, 83.3)
@@ -1201,9 +1201,7 @@ the M9 straps and each rail's bumps 50 um apart, the engines' load alone gave
 or pad positions as the top's power sources before its share can be taken as
 met.
 
-The engine's figures are from its run at the new landings, the top's from the
-layout of R16; the whole sign-off runs of R17 and R19, on the same layouts,
-pass both.
+The figures are those of the release run's sign-off (R19) at both levels.
 
 RTL freeze
 ----------

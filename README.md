@@ -31,22 +31,22 @@ Tag v1.0 marks the release commit.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS | 714 ps | engine +28.4 ps; top met (latch paths at 0 ps) | R19 |
-| hold at FF, both modes | met | engine +11.9 ps; top +0.26 ps | R19 |
-| flat timing across the hierarchy | met | setup met at SS; hold +6.4 ps (func), +3.8 ps (shift) at FF | R19 |
-| throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R19 |
-| cells per engine | about 34,000 | 21,905 after synthesis, 29,832 routed | R19 |
-| cells in the top | about 30,000 | 35,820 after synthesis, 75,327 routed | R19 |
-| SLVT share | at most 28% per level | engine 3.3%, top 16.8% | R16, R19 |
-| outline | about 1.6:1, 12 um channels | 516.6 x 321.1 um, engine 114.2 x 142.6 um | R19 |
-| full scan | every flop | 4 chains of 1,702 per engine, 16 of 4,204 to 4,205 at the top; shift simulation passes with chain order checked | R19 |
-| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | both levels pass their shares (top 1.37% VDD, 1.54% VSS in R16) | R16, R19 |
-| DRC and LVS | no error beyond a stock block's | both levels pass | R19 |
-| power on the workload | - | engine 78.0 mW, top 687.8 mW | R19 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | R19 |
-| release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | R19 |
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock, setup at SS | 714 ps | engine +28.4 ps; top met (latch paths at 0 ps) | R19 | `894aa58` |
+| hold at FF, both modes | met | engine +11.9 ps; top +0.26 ps | R19 | `894aa58` |
+| flat timing across the hierarchy | met | setup met at SS; hold +6.4 ps (func), +3.8 ps (shift) at FF | R19 | `894aa58` |
+| throughput, two 256 x 64 passes | at least 31.0 updates per cycle | 31.51 | R19 | `894aa58` |
+| cells per engine | about 34,000 | 21,905 after synthesis, 29,832 routed | R19 | `894aa58` |
+| cells in the top | about 30,000 | 35,820 after synthesis, 75,327 routed | R19 | `894aa58` |
+| SLVT share | at most 28% per level | engine 3.3%, top 16.8% of the routed cells | R19 | `894aa58` |
+| outline | about 1.6:1, 12 um channels | 516.6 x 321.1 um, engine 114.2 x 142.6 um | R19 | `894aa58` |
+| full scan | every flop | 4 chains of 1,702 per engine, 16 of 4,204 to 4,205 at the top; shift simulation passes with chain order checked | R19 | `894aa58` |
+| static IR drop | at most 3% per rail (engine 1.0%, top 2.0%) | engine 0.54% VDD, 0.43% VSS; top 1.37% VDD, 1.54% VSS | R19 | `894aa58` |
+| DRC and LVS | no error beyond a stock block's | both levels pass | R19 | `894aa58` |
+| power on the workload | - | engine 78.0 mW, top 687.8 mW | R19 | `894aa58` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | R19 | `894aa58` |
+| release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | R19 | `894aa58` |
 
 ## Sign-off and open items
 

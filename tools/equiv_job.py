@@ -39,6 +39,15 @@ def write_job(arguments):
     work = os.path.realpath(arguments.work)
     inputs = os.path.join(work, "in")
     reference = os.path.join(inputs, "reference.v")
+
+    # a netlist as the golden, with the same outputs taken off, for a comparison of two layouts
+    if arguments.golden_netlist:
+        with open(arguments.golden_netlist) as handle:
+            text = handle.read()
+        if arguments.remove_port:
+            text = drop_outputs(text, arguments.remove_port)
+        with open(reference, "w") as handle:
+            handle.write(text)
     for needed in (reference, reference + ".boxes", arguments.netlist, arguments.hints):
         if not os.path.exists(needed):
             raise SystemExit(f"equivalence: {needed} is missing")
@@ -67,11 +76,14 @@ def write_job(arguments):
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        f"clock: {quoted(clocks)}",
     ]
+    # two layouts of one database share their registers' names, so they are paired one to one, and
+    # every register whose next state differs is reported
+    if arguments.golden_netlist:
+        lines += ["registers: paired", "max_reported_differences: 100000"]
+    else:
+        lines += ["mode: replace", "golden_x: free", "coarse_cells: true"]
+    lines.append(f"clock: {quoted(clocks)}")
     # several clocks meet in the clock multiplexers, whose glitches the rule would
     # refuse, so glitches and crossings go unchecked here
     if len(clocks) > 1:
@@ -107,8 +119,29 @@ def read_verdict(arguments):
     for difference in report.get("comparison", {}).get("differences", [])[:4]:
         print(f"equivalence: differs at {difference.get('golden')}")
     if arguments.expect_difference:
-        return 0 if status == 1 and report.get("verdict") == "NOT-EQUIVALENT" else 1
+        if status != 1 or report.get("verdict") != "NOT-EQUIVALENT":
+            return 1
+        if arguments.only_at:
+            return differs_only_at(report, arguments.only_at)
+        return 0
     return 0 if status == 0 and report.get("verdict") == "EQUIVALENT" else 1
+
+
+# every difference that a paired comparison reports lies at a point of the named registers
+def differs_only_at(report, patterns):
+    comparison = report.get("comparison", {})
+    differences = [difference.get("golden", "") for difference in comparison.get("differences", [])]
+    if comparison.get("differences_truncated") or len(differences) != comparison.get("differences_found"):
+        print(f"equivalence: {comparison.get('differences_found')} differences found, not all reported")
+        return 1
+    # * is the only wildcard, since register names hold brackets
+    expressions = [re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + "$") for pattern in patterns]
+    outside = [name for name in differences
+               if not any(expression.match(name.split("$")[0]) for expression in expressions)]
+    for name in outside:
+        print(f"equivalence: differs outside {' '.join(patterns)} at {name}")
+    print(f"equivalence: {len(differences)} points differ, {len(outside)} of them outside {' '.join(patterns)}")
+    return 1 if outside or not differences else 0
 
 
 def main():
@@ -127,10 +160,13 @@ def main():
     job.add_argument("--threads", type=int, default=4)
     job.add_argument("--wall", type=int, default=1200, help="seconds")
     job.add_argument("--memory", type=int, default=16, help="GB")
+    job.add_argument("--golden-netlist", help="a netlist in place of the reference, registers paired by name")
 
     verdict = commands.add_parser("verdict")
     verdict.add_argument("work", help="working folder of a run")
     verdict.add_argument("--expect-difference", action="store_true")
+    verdict.add_argument("--only-at", action="append", default=[],
+                         help="with --expect-difference: register names (* wildcard) that every difference must lie at")
 
     arguments = parser.parse_args()
     if arguments.command == "job":

@@ -97,9 +97,10 @@ $(ENGINE_SYNTH)/bp_engine.v: $(ENGINE_SYNTH)/inputs.sha
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	$(PYTHON) checks/vt_mix.py $@ | tee $(@D)/vt_mix.txt
 
-# top synthesis, with the engine as a black box until its abstract exists
+# top synthesis, which reads the engine's slow timing view, so that the top's netlist is the same
+# whichever target starts the build
 ENGINE_ABSTRACT := $(BUILD)/bp_engine/abstract
-ENGINE_ABSTRACT_LIB = $(wildcard $(ENGINE_ABSTRACT)/bp_engine.slow.lib)
+ENGINE_ABSTRACT_LIB = $(ENGINE_ABSTRACT)/bp_engine.slow.lib
 TOP_SYNTH := $(BUILD)/sawfly_bp/synth
 TOP_SDC := constraints/sawfly_bp.func.sdc
 
@@ -109,12 +110,12 @@ TOP_SDC := constraints/sawfly_bp.func.sdc
 TOP_SYNTH_DERATE := 0.05
 $(TOP_SYNTH)/sawfly_bp.v: private SYNTH_DERATE := $(TOP_SYNTH_DERATE)
 
-$(TOP_SYNTH)/inputs.sha: FORCE | $(MACRO_DIR)/macros.mk
+$(TOP_SYNTH)/inputs.sha: FORCE | $(MACRO_DIR)/macros.mk $(ENGINE_ABSTRACT_LIB)
 	$(call hash_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(MACRO_LIBS_SLOW) $(ENGINE_ABSTRACT_LIB),$(SYNTH_DONT_USE) $(SYNTH_KEEP_CELLS) $(TOP_SYNTH_DERATE))
 
 $(TOP_SYNTH)/sawfly_bp.v: $(TOP_SYNTH)/inputs.sha | $(ENGINE_SYNTH)/bp_engine.v
 	@echo "synthesis: sawfly_bp, log in $(@D)/synth.log"
-	@$(call synthesize,sawfly_bp,$(@D),$(TOP_RTL),$(TOP_SDC),$(if $(ENGINE_ABSTRACT_LIB),none,bp_engine),$(MACRO_LIBS_SLOW) $(ENGINE_ABSTRACT_LIB)) \
+	@$(call synthesize,sawfly_bp,$(@D),$(TOP_RTL),$(TOP_SDC),none,$(MACRO_LIBS_SLOW) $(ENGINE_ABSTRACT_LIB)) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	$(PYTHON) checks/vt_mix.py $@ | tee $(@D)/vt_mix.txt
 
@@ -183,7 +184,7 @@ $(ENGINE_ABSTRACT)/inputs.sha: FORCE | $(BUILD)/bp_engine/pnr/$(ABSTRACT_STAGE).
 $(ENGINE_LEF): $(ENGINE_ABSTRACT)/inputs.sha
 	@for view in $(ABSTRACT_VIEWS); do \
 		echo "layout: bp_engine abstract $$view from $(ABSTRACT_STAGE)"; \
-		$(call layout_environment,bp_engine) ABSTRACT_VIEW=$$view ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+		$(call layout_environment,bp_engine) ABSTRACT_VIEW=$$view ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(ENGINE_ABSTRACT) \
 			$(call place_and_route,flow/bp_engine/abstract.tcl,$(ENGINE_ABSTRACT)/abstract_$$view.log) > /dev/null; done
 
 $(ENGINE_LIB): $(ENGINE_LEF)
@@ -199,7 +200,7 @@ $(TOP_ABSTRACT)/inputs.sha: FORCE | $(BUILD)/sawfly_bp/pnr/final.odb
 $(TOP_ABSTRACT)/sawfly_bp.lef: $(TOP_ABSTRACT)/inputs.sha
 	@for view in $(ABSTRACT_VIEWS); do \
 		echo "layout: sawfly_bp abstract $$view from final"; \
-		$(call layout_environment,sawfly_bp) ABSTRACT_VIEW=$$view ABSTRACT_STAGE=final \
+		$(call layout_environment,sawfly_bp) ABSTRACT_VIEW=$$view ABSTRACT_STAGE=final ABSTRACT_DIR=$(TOP_ABSTRACT) \
 			$(call place_and_route,flow/sawfly_bp/abstract.tcl,$(TOP_ABSTRACT)/abstract_$$view.log) > /dev/null; done
 
 .PHONY: sawfly_bp-abstract

@@ -404,5 +404,6 @@ clean:
 
 include checks/flat.mk
 include flow/handoff.mk
+include eco/source.mk
 
 FORCE:

@@ -270,9 +270,11 @@ signoff-bp_engine: bp_engine-final
 signoff-sawfly_bp: sawfly_bp-final | signoff-bp_engine
 	signoff run signoff/sawfly_bp.toml
 
-# the whole sign-off of both levels, then the project's own checks of the routed layouts; every
-# step runs, and the target fails after them if any failed
-SIGNOFF_STEPS := signoff-sawfly_bp handoff handoff-test equiv scan-shift-bp_engine scan-shift-sawfly_bp xcheck flat-timing
+# release 1.2: both levels of release 1.1 and the ECO on them are built, then the whole sign-off of
+# both ECO configurations and the project's own checks of the ECO's results run; every step runs,
+# and the target fails after them if any failed
+SIGNOFF_STEPS := signoff-sawfly_bp_eco eco-test eco-handoff eco-handoff-test eco-handoff-changes eco-equiv \
+	eco-equiv-release eco-scan-shift-bp_engine eco-scan-shift-sawfly_bp eco-xcheck eco-flat-timing
 signoff: bp_engine-abstract
 	@failed=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); done; \
 		echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
@@ -405,5 +407,6 @@ clean:
 include checks/flat.mk
 include flow/handoff.mk
 include eco/source.mk
+include eco/eco.mk
 
 FORCE:

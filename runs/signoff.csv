@@ -12,6 +12,20 @@ bp_engine,setup_slack_ns,0.028413
 bp_engine,synth_cells,21905
 bp_engine,timed_endpoints,22166
 bp_engine,wire_length_um,204118
+bp_engine_eco,bench_updates_per_cycle,31.51
+bp_engine_eco,cell_area_um2,4671.88
+bp_engine_eco,core_area_um2,15998
+bp_engine_eco,die_area_um2,16274.1
+bp_engine_eco,eco_cells_changed,8
+bp_engine_eco,excepted_endpoints,6808
+bp_engine_eco,exceptions,3
+bp_engine_eco,hold_slack_ns,0.011854
+bp_engine_eco,period_ns,0.714
+bp_engine_eco,power_mw,77.9949
+bp_engine_eco,setup_slack_ns,0.028413
+bp_engine_eco,synth_cells,21955
+bp_engine_eco,timed_endpoints,22166
+bp_engine_eco,wire_length_um,204118
 sawfly_bp,bench_updates_per_cycle,31.51
 sawfly_bp,cell_area_um2,9776.04
 sawfly_bp,core_area_um2,165554

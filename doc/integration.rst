@@ -10,7 +10,8 @@ floorplan in the Sawfly-BP specification.
 This is release 1.1. Both levels are signed off: one ``make signoff`` from a
 clean checkout ends in SIGNOFF PASS for the engine and for the top (run record
 R21), and the figures below come from that run unless another run is named.
-The open items are listed at the end.
+Release 1.2 is a late change to the rounding of the weight stage, described
+under Release 1.2. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -421,6 +422,28 @@ power and drop charge each engine that figure (``power.macro_mw`` in the top's
 sign-off configuration). The figures are
 estimates, because the SRAM power comes from its typical-only view with
 2.5 mW a macro added. Power was not computed at SS or FF.
+
+Release 1.2
+-----------
+
+Release 1.2 rounds each engine's contribution to the nearest integer, with
+ties rounded upward, where release 1.1 rounds it toward minus infinity
+(Sawfly-BP specification, Difference and weight). The ports, the registers,
+the throughput and the timing of every beat are those of release 1.1, so the
+host and the neighbours see no other change.
+
+The change came after hand-off and is made as an ECO on the databases of
+release 1.1, as the Release 1.2 ECO notes describe. In the engine's routed database
+the two gates of each lane that compute the affected column of the weight
+stage take cells of another function and the same footprint, in place, and
+the nets on their pins are routed again incrementally. The engine's ports,
+pins, outline, clock tree and placement are kept. Its netlist, layout and
+views change.
+
+The top is not synthesized, placed or routed again. Its netlist, placement and
+wiring are those of release 1.1, and it changes only through the engine's
+views and GDS. The top's GDS, which holds the eight engines, takes the new
+engine layout.
 
 Open items
 ----------

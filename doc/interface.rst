@@ -154,6 +154,27 @@ Results. ``m_vox`` carries one beat for each ``s_vox`` beat, in the same order.
 ``m_vox_tlast`` is high on the last beat of each pass. Back-pressure on
 ``m_vox`` stops the pops, then the engines, then both input streams.
 
+Each result is the partial sum plus the contribution of every engine enabled
+in the pass, modulo 2^32. An engine's contribution is the voxel's footprint
+integral times ``WEIGHT``, shifted right by 12 bits (Sawfly-BP specification,
+Difference and weight). Its rounding depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - contribution rounded
+     - at a tie (low 12 product bits 0x800)
+   * - 1.1
+     - toward minus infinity, about half an LSB low on average
+     - downward
+   * - 1.2
+     - to nearest
+     - upward, for either sign
+
+The ports, the registers, ``WEIGHT`` and its format, and the timing of every
+beat are the same in both releases.
+
 Pass-through. ``pt_out_valid`` in cycle ``n + 2`` equals ``pt_in_valid`` in
 cycle ``n``, at all times, through any reset. ``pt_out_data`` in cycle
 ``n + 2`` equals ``pt_in_data`` in cycle ``n`` when ``pt_in_valid`` was high,

@@ -121,12 +121,48 @@ Difference and weight
 For voxel ``x`` of row ``y``::
 
    D = F(b(y, x+1)) - F(b(y, x))            mod 2^32, read as signed 32-bit
-   C = ((D * WEIGHT) >>> 12)[31:0]
+   C = ((D * WEIGHT + 2^11) >>> 12)[31:0]
 
 ``WEIGHT`` is a signed 16-bit number with 12 fraction bits. The product is
-exact (48 bits signed) and ``C`` is its arithmetic shift, truncated to 32 bits.
-For a negative ``VOX_STEP`` the difference is the negated footprint integral,
-so the weight carries the sign of the step.
+exact (48 bits signed). Adding ``2^11`` before the arithmetic shift rounds
+``D * WEIGHT / 4096`` to the nearest integer, and ``C`` is that integer
+truncated to 32 bits. For a negative ``VOX_STEP`` the difference is the
+negated footprint integral, so the weight carries the sign of the step.
+
+When the low 12 bits of the product are exactly 0x800, ``D * WEIGHT / 4096``
+lies halfway between two integers, and it rounds upward (toward plus infinity)
+for either sign:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``D``
+     - ``WEIGHT``
+     - ``D * WEIGHT``
+     - ``C``
+     - ``C`` in release 1.1
+   * - 1
+     - 0x0800 (0.5)
+     - 0x800
+     - 1
+     - 0
+   * - -1
+     - 0x0800 (0.5)
+     - -0x800
+     - 0
+     - -1
+
+This rounding holds from release 1.2. Release 1.1 computes
+``C = ((D * WEIGHT) >>> 12)[31:0]``, with no rounding constant, so the shift
+alone rounds toward minus infinity. Each contribution is then low by about
+half an LSB on average, and a voxel summed over ``N`` views is low by about
+``N / 2`` LSB. The floor in the interpolation does not build up in the same
+way, because it cancels on average in the difference ``D``, whereas the floor
+of the weight stage does not. Rounding to nearest removes that bias,
+except for about 1/8,192 LSB that the upward ties leave. Nothing else differs
+between the two releases. The interpolation, the reduction, the latency of
+every stage, the throughput, the ports, the registers and the timing of the
+voxel stream are the same, cycle for cycle.
 
 Result
 ~~~~~~
@@ -288,6 +324,10 @@ it.
 Difference. The ``F`` values of a group wait in S5 until the next group of the
 same row reaches the ``F`` register. The extra lookup group completes the
 row's last group and yields no word. Group 0 of a row completes nothing.
+
+Weight. The rounding constant ``2^11`` is added as one more bit of the
+multiplier's constant row, whose sign-extension bits all lie at bit 33 and
+above, so S6 and S7 keep their rows, their registers and their two cycles.
 
 Pass change. After the extra lookup group of the last row moves to S1, the
 issue register is empty. In the next cycle the engine may take its next set
@@ -1317,3 +1357,8 @@ take both reached. The stream input buffers were rebuilt as described in
 Stream input buffers, with the same cycle behaviour at their ports, and the
 testbench, the reference model and the equivalence setup were left unchanged
 (R13).
+
+Release 1.2 changes the rounding of the weight stage (see Difference and
+weight) as an ECO. The frozen RTL, reference model, testbench and flow that
+build release 1.1 stay as they are, and the change to the RTL, the model and
+the testbench is a patch applied to a copy of them.

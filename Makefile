@@ -274,7 +274,7 @@ signoff-sawfly_bp: sawfly_bp-final | signoff-bp_engine
 # both ECO configurations and the project's own checks of the ECO's results run; every step runs,
 # and the target fails after them if any failed
 SIGNOFF_STEPS := signoff-sawfly_bp_eco eco-test eco-handoff eco-handoff-test eco-handoff-changes eco-equiv \
-	eco-equiv-release eco-scan-shift-bp_engine eco-scan-shift-sawfly_bp eco-xcheck eco-flat-timing
+	eco-equiv-release eco-top-unchanged eco-scan-shift-bp_engine eco-scan-shift-sawfly_bp eco-xcheck eco-flat-compare
 signoff: bp_engine-abstract
 	@failed=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); done; \
 		echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0

@@ -155,8 +155,9 @@ Results. ``m_vox`` carries one beat for each ``s_vox`` beat, in the same order.
 ``m_vox`` stops the pops, then the engines, then both input streams.
 
 Each result is the partial sum plus the contribution of every engine enabled
-in the pass, modulo 2^32. An engine's contribution is the voxel's footprint
-integral times ``WEIGHT``, shifted right by 12 bits (Sawfly-BP specification,
+in the pass, modulo 2^32. An engine's contribution is its difference ``D``
+for the voxel (the footprint integral, negated for a negative ``VOX_STEP``)
+times ``WEIGHT``, shifted right by 12 bits (Sawfly-BP specification,
 Difference and weight). Its rounding depends on the release:
 
 .. list-table::

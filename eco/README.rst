@@ -22,9 +22,9 @@ Logic change
 ------------
 
 The multiplier of each lane adds its Booth rows and a constant row in a
-carry-save tree. The constant row folds in the rows' sign extensions and has
-no bits below bit 33, so the rounding constant ``2^11`` becomes bit 11 of that
-row. In the first carry-save stage, column 11 holds only Booth rows 0 and 1,
+carry-save tree. The constant row folds in the rows' sign extensions from
+bit 33 up and holds the last digit's sign at bit 14, and nothing in column 11,
+so the rounding constant ``2^11`` becomes bit 11 of that row. In the first carry-save stage, column 11 holds only Booth rows 0 and 1,
 which synthesis maps to a half adder: an XOR for the sum and an AND for the
 carry into column 12. Adding a constant one to that column turns the half
 adder into ``sum = ~(a ^ b)`` and ``carry = a | b``. In each of the four lanes
@@ -56,11 +56,18 @@ Checks
 
 Each level has its own sign-off configuration, ``bp_engine_eco`` and
 ``sawfly_bp_eco``, with the locked limits of release 1.1, a ``[frozen]`` table
-against release 1.1's final layout and goals for the release's targets. The
-engine's table holds its ports, pins, pin order, outline, clock tree,
-placement and netlist, with the eight gates excepted. The top's also holds its
-netlist and every wire. Equivalence compares the ECO's engine with the patched
-RTL, and release 1.1's engine with the patched RTL must differ at the weight
-stage's product registers alone. The project's other steps (hand-off, scan
-shift, four-state reset check, flat timing) run on the ECO's results through
-``make eco-STEP``.
+against release 1.1 and goals for the release's targets. The engine's table
+holds its ports, pins, pin order, outline, clock tree, placement and netlist,
+with the eight gates excepted, and ``weight_cells.py`` fails unless those are
+the cells it changes. The top's final layout, netlist and parasitics come out
+equal to release 1.1's byte for byte, which ``make eco-top-unchanged`` checks.
+Sign-off's frozen check refuses a start equal to the final layout, so the
+top's table starts from release 1.1's netlist and holds its ports, netlist,
+clock tree and logic.
+
+Equivalence compares the ECO's engine with the patched RTL. Release 1.1's
+engine is compared with the ECO's register by register, and must differ at
+the weight stage's product registers of columns 11 to 14 alone. The project's
+other steps (hand-off, scan shift, four-state reset check, flat timing) run on
+the ECO's results through ``make eco-STEP``, and ``make eco-flat-compare``
+holds every flat timing figure within 1 ps of release 1.1's.

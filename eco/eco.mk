@@ -11,9 +11,9 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ENGINE_RTL='$(ECO_ENGINE_RT
 	$(addprefix -o ,$(ECO_HELD))
 
 # cells that the rounding changes, found by structure in release 1.1's engine
-$(ECO)/bp_engine/cells.txt: $(BUILD)/bp_engine/pnr/final.odb eco/weight_cells.py
+$(ECO)/bp_engine/cells.txt: $(BUILD)/bp_engine/pnr/final.odb eco/weight_cells.py signoff/bp_engine_eco.toml
 	@mkdir -p $(@D)
-	$(PYTHON) eco/weight_cells.py $(BUILD)/bp_engine/pnr/final.v $@
+	$(PYTHON) eco/weight_cells.py $(BUILD)/bp_engine/pnr/final.v $@ --config signoff/bp_engine_eco.toml
 
 # the engine's patch on its routed database, saved as the route stage of the ECO's build
 $(ECO)/bp_engine/pnr/route.sha: FORCE | $(ECO)/bp_engine/cells.txt
@@ -82,7 +82,7 @@ equiv-bp_engine-release:
 	@$(call equivalence_verdict,$(ECO_RELEASE_WORK)) --expect-difference
 
 eco-equiv-release: eco
-	@$(ECO_MAKE) equiv-bp_engine-release equiv-bp_engine-release-paired ECO_RELEASE_ENGINE=$(abspath $(BUILD)/bp_engine/pnr/final.odb)
+	@$(ECO_MAKE) equiv-bp_engine-release-paired ECO_RELEASE_ENGINE=$(abspath $(BUILD)/bp_engine/pnr/final.odb)
 
 # the same against release 1.2's engine, register by register: only the weight stage's product
 # registers in columns 11 to 14 may differ, which with the proof of release 1.2's engine against its
@@ -91,7 +91,7 @@ ECO_PAIRED_WORK = $(call equiv_work,bp_engine,release_1_1_paired)
 ECO_CHANGED_REGISTERS := $(foreach bit,11 12 13,g_weight[*].u_weight.partial_first[$(bit)]) \
 	$(foreach bit,12 13 14,g_weight[*].u_weight.partial_second[$(bit)])
 .PHONY: equiv-bp_engine-release-paired
-equiv-bp_engine-release-paired:
+equiv-bp_engine-release-paired: equiv-bp_engine-release
 	@test -f $(BUILD)/bp_engine/pnr/final.odb || { echo "equivalence: $(BUILD)/bp_engine/pnr/final.odb is missing"; exit 1; }
 	@$(call equiv_fresh,bp_engine,release_1_1_paired)
 	@NETLIST_DATABASE=$(realpath $(BUILD)/bp_engine/pnr/final.odb) NETLIST_OUT=$(ECO_PAIRED_WORK)/golden.v \
@@ -103,3 +103,16 @@ equiv-bp_engine-release-paired:
 	@status=0; cd $(ECO_PAIRED_WORK) && timeout -k 60 $$(( $(EQUIV_WALL) + 120 )) $(call equivalence,job.yaml) \
 		> run.log 2>&1 || status=$$?; echo $$status > $(ECO_PAIRED_WORK)/status
 	@$(call equivalence_verdict,$(ECO_PAIRED_WORK)) --expect-difference $(foreach name,$(ECO_CHANGED_REGISTERS),--only-at '$(name)')
+
+# release 1.2's flat timing within 1 ps of release 1.1's on every figure
+.PHONY: eco-flat-compare eco-top-unchanged
+eco-flat-compare: flat-timing eco-flat-timing
+	$(PYTHON) eco/flat_compare.py $(FLAT_DIR)/summary.json $(ECO)/flat_timing/summary.json
+
+# the top's layout, netlist and parasitics are release 1.1's, byte for byte; sign-off's frozen
+# check can't take a start equal to the final layout, so it holds the top's netlist alone
+ECO_TOP_FILES := final.def final.v sawfly_bp.slow.spef sawfly_bp.fast.spef
+eco-top-unchanged: eco
+	@for file in $(ECO_TOP_FILES); do cmp $(BUILD)/sawfly_bp/pnr/$$file $(ECO)/sawfly_bp/pnr/$$file \
+		|| { echo "eco-top-unchanged: $$file differs from release 1.1's"; exit 1; }; done
+	@echo "eco-top-unchanged: PASS, $(ECO_TOP_FILES) equal release 1.1's"

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 """Find the cells that release 1.2's rounding changes in a routed engine netlist.
 
-usage: weight_cells.py NETLIST OUT
+usage: weight_cells.py NETLIST OUT [--config SIGNOFF_TOML]
 
-The rounding constant joins column 11 of the first carry-save stage of each
-lane's multiplier, where only Booth rows 0 and 1 have bits. Their half adder
+The rounding constant joins column 11 of the multiplier's constant row, which
+has no other bit there, so in the first carry-save stage of each lane only
+Booth rows 0 and 1 meet the constant in that column. Their half adder
 becomes one that adds a constant one: the sum's XOR turns into an XNOR and the
 carry's AND into an OR. OUT gets one line a cell: instance, master, new master.
 """
 
 import re
 import sys
+import tomllib
 
 LANES = 4
 COLUMN = 11
@@ -39,9 +41,14 @@ def read_netlist(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    config = None
+    if len(arguments) == 4 and arguments[2] == "--config":
+        config = arguments[3]
+        arguments = arguments[:2]
+    if len(arguments) != 2:
         sys.exit(__doc__.split("\n\n")[1])
-    cells, drivers, loads = read_netlist(sys.argv[1])
+    cells, drivers, loads = read_netlist(arguments[0])
 
     def source(net):
         # the register or gate behind buffers and inverters
@@ -111,9 +118,18 @@ def main():
                     lines.append(f"{gate[1:]} {master} {re.sub(pattern, replacement, body)}_{flavour}")
                     break
 
-    with open(sys.argv[2], "w") as handle:
+    with open(arguments[1], "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"weight_cells: {len(lines)} cells in {LANES} lanes")
+
+    # the sign-off configuration excepts exactly these cells from its frozen netlist
+    if config:
+        with open(config, "rb") as handle:
+            excepted = tomllib.load(handle).get("frozen", {}).get("except", [])
+        names = [line.split()[0] for line in lines]
+        if sorted(excepted) != sorted(names):
+            sys.exit(f"weight_cells: {config} excepts {sorted(excepted)}, the ECO changes {sorted(names)}")
+        print(f"weight_cells: {config} excepts the same {len(names)} cells")
 
 
 if __name__ == "__main__":

@@ -196,12 +196,13 @@ diff --git a/tb/sawfly_bp_tb.sv b/tb/sawfly_bp_tb.sv
 index 81597af..62fdf20 100644
 --- a/tb/sawfly_bp_tb.sv
 +++ b/tb/sawfly_bp_tb.sv
-@@ -55,9 +55,11 @@ module sawfly_bp_tb;
+@@ -55,9 +55,12 @@ module sawfly_bp_tb;
    endtask
  
    initial begin
-+    string cases = "tests/cases";
++    string cases;
      string folder;
++    cases = "tests/cases";
      void'($value$plusargs("test=%s", test_name));
 -    folder = {"tests/cases/", test_name, "/"};
 +    void'($value$plusargs("cases=%s", cases));

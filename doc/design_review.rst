@@ -150,3 +150,93 @@ says so.
      - serious
      - The weight travels with each group (pass rule 6).
      - run ``workload`` (two views with different weights per engine)
+
+Release 1.2
+-----------
+
+The late change of release 1.2 (the weight stage rounds to nearest, made as an
+ECO on release 1.1) was reviewed against the requirements, the specification's
+new text, the patch and the ECO plan by a reviewer with no part in it. The
+reviewer found the arithmetic, the patched RTL and the swapped gates of the
+routed engine correct on every extreme and tie case tried, and found no
+serious fault. The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``runs/signoff.csv`` had no row for the top's ECO configuration, so its
+       record check could not run and a clean ``make signoff`` would end in
+       SIGNOFF FAIL on the top.
+     - medium
+     - The top's ECO configuration was run once with ``--record`` and its rows
+       committed.
+     - record check of ``sawfly_bp_eco`` in R22
+   * - E2
+     - Nothing held flat timing within 1 ps of release 1.1: a register setup
+       of +0.5 ps at SS would have passed, and sign-off's setup figure at the
+       top is held at 0.0 ps by the lockup latches.
+     - medium
+     - ``make eco-flat-compare`` fails when any flat timing figure moves by
+       more than 1 ps; seen to fail on a summary 1.5 ps off.
+     - ``eco-flat-compare`` in R22
+   * - E3
+     - The lock covers the bench, generator and cases at the project's root
+       only. The patch changes them in the copy that judges release 1.2, so a
+       weaker bench hunk would pass the lock check.
+     - medium
+     - None in the project: the lock is kept outside it. The bench hunk only
+       makes the case folder a plusarg. Listed as open.
+     - open
+   * - E4
+     - The integration notes still described release 1.1 and did not say which
+       hand-off views change, and said that the top is not synthesized again,
+       though ``make eco`` synthesizes it as the equivalence reference.
+     - minor
+     - The notes describe release 1.2, with a table of the views that change
+       (``make eco-handoff-changes``) and the top's synthesis as a reference.
+     - ``eco-handoff-changes`` in R22
+   * - E5
+     - The interface manual gave a contribution as the footprint integral
+       times ``WEIGHT``, which has the wrong sign for a negative
+       ``VOX_STEP``.
+     - minor
+     - It gives the difference ``D`` times ``WEIGHT`` with ``D``'s sign rule.
+     - document
+   * - E6
+     - The ECO notes said that the constant row has no bit below bit 33, but it
+       holds digit 7's sign at bit 14.
+     - minor
+     - The notes say that the row has nothing in column 11.
+     - document
+   * - E7
+     - The engine's frozen exceptions name the eight gates by hand, and nothing
+       held them to the gates that the ECO finds in each build.
+     - minor
+     - ``weight_cells.py`` fails unless the configuration excepts exactly the
+       cells it changes; seen to fail on one wrong name.
+     - ``eco`` in R22
+   * - E8
+     - Under ``make -j`` the register-by-register comparison of release 1.1's
+       engine could start before the run that writes its inputs.
+     - minor
+     - It depends on that run.
+     - ``eco-equiv-release`` in R22
+   * - E9
+     - The bench patch gave a variable an initializer in a static block, which
+       the four-state simulator warns about.
+     - minor
+     - The variable is assigned on the next line.
+     - ``eco-test`` in R22
+   * - E10
+     - The ECO stage's own hold figure at FF leaves out the XOR and XNOR input
+       A arcs, which the FF view of the kit's simple gates lacks.
+     - minor
+     - The record quotes sign-off's hold figures, which time every arc.
+     - ``bp_engine_eco`` sign-off in R22

@@ -40,3 +40,17 @@ sawfly_bp,setup_slack_ns,0
 sawfly_bp,synth_cells,35820
 sawfly_bp,timed_endpoints,49325
 sawfly_bp,wire_length_um,1.55617e+06
+sawfly_bp_eco,bench_updates_per_cycle,31.51
+sawfly_bp_eco,cell_area_um2,9776.04
+sawfly_bp_eco,core_area_um2,165554
+sawfly_bp_eco,die_area_um2,165887
+sawfly_bp_eco,excepted_endpoints,13823
+sawfly_bp_eco,exceptions,14
+sawfly_bp_eco,hold_slack_ns,0.001794
+sawfly_bp_eco,max_delays_ns,0.714
+sawfly_bp_eco,period_ns,0.714
+sawfly_bp_eco,power_mw,688.153
+sawfly_bp_eco,setup_slack_ns,0
+sawfly_bp_eco,synth_cells,35820
+sawfly_bp_eco,timed_endpoints,49325
+sawfly_bp_eco,wire_length_um,1.55617e+06

@@ -48,11 +48,12 @@ eco-bp_engine: $(ECO)/bp_engine/pnr/route.odb $(addprefix $(ECO)/,$(ECO_COPIES))
 eco: eco-bp_engine
 	@$(ECO_MAKE) synth-sawfly_bp sawfly_bp-final
 
-# sign-off of both levels of release 1.2, the engine first
+# sign-off of both levels of release 1.2, the engine first; the top's frozen check and the
+# comparisons below read release 1.1's final top, which the ECO itself does not need
 .PHONY: signoff-bp_engine_eco signoff-sawfly_bp_eco
 signoff-bp_engine_eco: eco-bp_engine
 	signoff run signoff/bp_engine_eco.toml
-signoff-sawfly_bp_eco: eco | signoff-bp_engine_eco
+signoff-sawfly_bp_eco: eco $(BUILD)/sawfly_bp/pnr/final.odb | signoff-bp_engine_eco
 	signoff run signoff/sawfly_bp_eco.toml
 
 # the project's own steps on release 1.2's results
@@ -106,13 +107,13 @@ equiv-bp_engine-release-paired: equiv-bp_engine-release
 
 # release 1.2's flat timing within 1 ps of release 1.1's on every figure
 .PHONY: eco-flat-compare eco-top-unchanged
-eco-flat-compare: flat-timing eco-flat-timing
+eco-flat-compare: $(BUILD)/sawfly_bp/pnr/final.odb flat-timing eco-flat-timing
 	$(PYTHON) eco/flat_compare.py $(FLAT_DIR)/summary.json $(ECO)/flat_timing/summary.json
 
 # the top's layout, netlist and parasitics are release 1.1's, byte for byte; sign-off's frozen
 # check can't take a start equal to the final layout, so it holds the top's netlist alone
 ECO_TOP_FILES := final.def final.v sawfly_bp.slow.spef sawfly_bp.fast.spef
-eco-top-unchanged: eco
+eco-top-unchanged: eco $(BUILD)/sawfly_bp/pnr/final.odb
 	@for file in $(ECO_TOP_FILES); do cmp $(BUILD)/sawfly_bp/pnr/$$file $(ECO)/sawfly_bp/pnr/$$file \
 		|| { echo "eco-top-unchanged: $$file differs from release 1.1's"; exit 1; }; done
 	@echo "eco-top-unchanged: PASS, $(ECO_TOP_FILES) equal release 1.1's"

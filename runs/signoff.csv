@@ -49,7 +49,7 @@ sawfly_bp_eco,exceptions,14
 sawfly_bp_eco,hold_slack_ns,0.001794
 sawfly_bp_eco,max_delays_ns,0.714
 sawfly_bp_eco,period_ns,0.714
-sawfly_bp_eco,power_mw,688.153
+sawfly_bp_eco,power_mw,688.152
 sawfly_bp_eco,setup_slack_ns,0
 sawfly_bp_eco,synth_cells,35820
 sawfly_bp_eco,timed_endpoints,49325

@@ -30,11 +30,15 @@ def drop_outputs(text, ports):
 
 
 def write_job(arguments):
-    design = json.load(open(arguments.design))
-    top = design["top"]
-    clocks = [clock["port"] for clock in design["clocks"]]
-    if not clocks:
-        raise SystemExit(f"equivalence: {arguments.design} lists no clock")
+    if arguments.design:
+        design = json.load(open(arguments.design))
+        top = design["top"]
+        clocks = [clock["port"] for clock in design["clocks"]]
+    else:
+        top = arguments.top
+        clocks = arguments.clock
+    if not top or not clocks:
+        raise SystemExit("equivalence: the job needs a top and its clocks")
 
     work = os.path.realpath(arguments.work)
     inputs = os.path.join(work, "in")
@@ -69,6 +73,7 @@ def write_job(arguments):
     # views, which the stages of synthesis need as well, since they name the blocks
     boxes = [] if arguments.box_library else ["in/reference.v.boxes"]
     constants = dict(item.split("=", 1) for item in arguments.constant)
+    resets = dict(item.split("=", 1) for item in arguments.reset)
     lines = [
         "input_paths:",
         f"  - {quoted(['in/reference.v'] + boxes)}",
@@ -78,9 +83,19 @@ def write_job(arguments):
         f"liberty_files: {quoted(libraries)}",
     ]
     # two layouts of one database share their registers' names, so they are paired one to one, and
-    # every register whose next state differs is reported
+    # every register whose next state differs is reported; from a reset, both designs start alike
+    # after it and only the outputs are compared, every cycle on; otherwise every power-up of the
+    # netlist must act as one of the RTL
     if arguments.golden_netlist:
         lines += ["registers: paired", "max_reported_differences: 100000"]
+    elif resets:
+        lines += [
+            "mode: reset",
+            "reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}",
+            f"reset_cycles: {arguments.reset_cycles}",
+            "golden_x: free",
+            "coarse_cells: true",
+        ]
     else:
         lines += ["mode: replace", "golden_x: free", "coarse_cells: true"]
     lines.append(f"clock: {quoted(clocks)}")
@@ -144,12 +159,46 @@ def differs_only_at(report, patterns):
     return 1 if outside or not differences else 0
 
 
+# one line for a mutant: proved, differs, unproved (no answer within the budget) or failed (a refused
+# input, a crash or the time limit); only failed and differs end with a non-zero exit
+def mutant_verdict(arguments):
+    work = arguments.work
+    status, report = None, {}
+    verdict, detail = "failed", "no status"
+    try:
+        status = int(open(os.path.join(work, "status")).read())
+        report = json.load(open(os.path.join(work, "report.json")))
+    except (OSError, ValueError) as error:
+        detail = f"exit {status}, no report ({error})"
+    seconds = report.get("resources", {}).get("wall_s", 0.0)
+    why = report.get("why", "")
+    if status == 0 and report.get("verdict") == "EQUIVALENT":
+        verdict, detail = "proved", f"in {seconds:.0f} s, {report.get('claim') or why}"
+    elif status == 1 and report.get("verdict") == "NOT-EQUIVALENT":
+        verdict, detail = "differs", why
+    elif status == 2 and report.get("verdict") == "INCONCLUSIVE":
+        verdict, detail = "unproved", f"after {seconds:.0f} s, {why}"
+        points = re.search(r"(\d+) compare points are not decided", report.get("hints") or "")
+        if points:
+            detail += f"; {points.group(1)} compare points open"
+    elif report:
+        verdict, detail = "failed", f"exit {status}, {report.get('verdict')}: {why}"
+    line = f"{arguments.name}: {verdict} at {arguments.level}, {detail}"
+    print(line)
+    if os.path.isdir(work):
+        with open(os.path.join(work, "verdict"), "w") as handle:
+            handle.write(line + "\n")
+    return {"proved": 0, "unproved": 0, "differs": 1}.get(verdict, 2)
+
+
 def main():
     parser = argparse.ArgumentParser(description="job file for the equivalence of a netlist with the RTL")
     commands = parser.add_subparsers(dest="command", required=True)
 
     job = commands.add_parser("job")
-    job.add_argument("--design", required=True, help="design description of the level")
+    job.add_argument("--design", help="design description of the level")
+    job.add_argument("--top", help="top module, where no design description is given")
+    job.add_argument("--clock", action="append", default=[], help="clock input, with --top")
     job.add_argument("--work", required=True, help="working folder, with the reference in in/")
     job.add_argument("--netlist", required=True)
     job.add_argument("--hints", required=True, help="stages folder of synthesis")
@@ -161,6 +210,8 @@ def main():
     job.add_argument("--wall", type=int, default=1200, help="seconds")
     job.add_argument("--memory", type=int, default=16, help="GB")
     job.add_argument("--golden-netlist", help="a netlist in place of the reference, registers paired by name")
+    job.add_argument("--reset", action="append", default=[], help="NAME=VALUE held at the start")
+    job.add_argument("--reset-cycles", type=int, default=1)
 
     verdict = commands.add_parser("verdict")
     verdict.add_argument("work", help="working folder of a run")
@@ -168,9 +219,16 @@ def main():
     verdict.add_argument("--only-at", action="append", default=[],
                          help="with --expect-difference: register names (* wildcard) that every difference must lie at")
 
+    mutant = commands.add_parser("mutant")
+    mutant.add_argument("name")
+    mutant.add_argument("level")
+    mutant.add_argument("work", help="working folder of a run")
+
     arguments = parser.parse_args()
     if arguments.command == "job":
         return write_job(arguments)
+    if arguments.command == "mutant":
+        return mutant_verdict(arguments)
     return read_verdict(arguments)
 
 

@@ -364,6 +364,78 @@ equiv-test: equiv-bp_engine-synth
 	rm -f $(EQUIV_TEST)
 	@echo "equiv-test: PASS"
 
+include tools/mutants.mk
+
+# mutants that no test catches
+# each is a patch in checks/mutants on a copy of the sources, synthesized at the smallest level
+# that holds the mutant and what hides it, and compared with the design's own RTL at the outputs
+MUTANTS := sram_gate digit_load high_load value_gate interp_reset
+MUTANT_TEST := sram_write
+MUTANT_WALL ?= 1200
+mutant_work = $(EQUIV_ROOT)/mutants/$(1)
+mutant_level = $(or $($(1)_LEVEL),sawfly_bp)
+
+# SRAM wrapper
+# the testbench's model of the macro is built from registers in its place, since the checker
+# compares a macro at its pins only
+sram_gate_LEVEL := bp_sram_256x32
+sram_write_LEVEL := bp_sram_256x32
+bp_sram_256x32_MUTANT_RTL := rtl/bp_clock_gate.sv rtl/bp_sram_256x32.sv tb/fakeram7_256x32.sv
+bp_sram_256x32_MUTANT_CLOCKS := clk
+bp_sram_256x32_MUTANT_LIBS = $(foreach VT,LVT RVT SLVT,$(call cell_libs,SS))
+bp_sram_256x32_MUTANT_MACRO_LIBS := none
+bp_sram_256x32_MUTANT_SDC := none
+bp_sram_256x32_MEMORY_BITS := 8192
+
+# top, every engine flat
+# the lane mutants are hidden only by the core reset's length and by the top's pops, which the
+# engine's ports do not promise
+sawfly_bp_MUTANT_RTL = $(TOP_RTL)
+sawfly_bp_MUTANT_CLOCKS = $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+sawfly_bp_MUTANT_LIBS = $(EQUIV_LIBS)
+sawfly_bp_MUTANT_MACRO_LIBS = $(MACRO_LIBS_SLOW)
+sawfly_bp_MUTANT_SDC := $(TOP_SDC)
+sawfly_bp_MUTANT_RESETS := rst_n=0 presetn=0
+sawfly_bp_MUTANT_RESET_CYCLES := 8
+sawfly_bp_MUTANT_HOLD := scan_en=0 test_mode=0
+
+MUTANT_TARGETS = $(addprefix mutant-,$(sort $(MUTANTS) $(MUTANT_TEST)))
+$(foreach mutant,$(sort $(MUTANTS) $(MUTANT_TEST)),$(eval mutant-$(mutant): private SYNTH_MEMORY_BITS := $($(call mutant_level,$(mutant))_MEMORY_BITS)))
+
+# $(call mutant_run,NAME,LEVEL,WORK)
+define mutant_run
+	@rm -rf $(3) && mkdir -p $(3)/source $(3)/synth $(3)/in
+	@cp -r rtl tb $(3)/source/
+	patch -s -p1 -d $(3)/source < checks/mutants/$(1).patch
+	@echo "synthesis: $(1) in $(2), log in $(3)/synth/synth.log"
+	@$(call synthesize_mutant,$(2),$(3)/synth,$(addprefix $(3)/source/,$($(2)_MUTANT_RTL)),$($(2)_MUTANT_SDC),none,$($(2)_MUTANT_MACRO_LIBS)) \
+		> $(3)/synth/synth.log 2>&1 || { tail -20 $(3)/synth/synth.log; exit 1; }
+	@echo "equivalence: $(1) against the RTL of $(2), logs in $(3)"
+	@$(call equivalence_reference,$(2),$(3)/in/reference.v,$($(2)_MUTANT_RTL),$($(2)_MUTANT_LIBS),,) \
+		> $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
+	@$(call equivalence_outputs_job,$(2),$($(2)_MUTANT_CLOCKS),$(3),$(3)/synth/$(2).v,$(3)/synth/stages,$($(2)_MUTANT_LIBS),$($(2)_MUTANT_HOLD),$($(2)_MUTANT_RESETS),$(or $($(2)_MUTANT_RESET_CYCLES),1),$(MUTANT_WALL))
+	@status=0; cd $(3) && timeout -k 60 $$(( $(MUTANT_WALL) + 120 )) $(call equivalence,job.yaml) \
+		> run.log 2>&1 || status=$$?; echo $$status > $(3)/status
+	@$(call equivalence_mutant_verdict,$(1),$(2),$(3))
+endef
+
+.PHONY: mutant-proofs mutant-proofs-test $(MUTANT_TARGETS)
+$(MUTANT_TARGETS): mutant-%: $(MACRO_DIR)/macros.mk
+	$(call mutant_run,$*,$(call mutant_level,$*),$(call mutant_work,$*))
+
+# two runs at a time; a proof without an answer is listed as unproved and does not fail
+mutant-proofs:
+	@status=0; $(MAKE) --no-print-directory -j 2 -k $(addprefix mutant-,$(MUTANTS)) || status=$$?; \
+		echo "mutant proofs:"; \
+		for mutant in $(MUTANTS); do cat $(call mutant_work,$$mutant)/verdict 2>/dev/null || echo "$$mutant: failed"; done; \
+		exit $$status
+
+# a mutant that writes on every access must be found to differ
+mutant-proofs-test:
+	@if $(MAKE) --no-print-directory mutant-$(MUTANT_TEST); then echo "mutant-proofs-test: $(MUTANT_TEST) was not refuted"; exit 1; fi
+	grep -q '^$(MUTANT_TEST): differs ' $(call mutant_work,$(MUTANT_TEST))/verdict
+	@echo "mutant-proofs-test: PASS"
+
 versions:
 	@$(TOOL_VERSIONS)
 

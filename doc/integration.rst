@@ -7,11 +7,13 @@ four copies of the top. Ports, registers and the behaviour seen at them are
 given in the Sawfly-BP interface manual, and the arithmetic, clocking and
 floorplan in the Sawfly-BP specification.
 
-This is release 1.1. Both levels are signed off: one ``make signoff`` from a
-clean checkout ends in SIGNOFF PASS for the engine and for the top (run record
-R21), and the figures below come from that run unless another run is named.
-Release 1.2 is a late change to the rounding of the weight stage, described
-under Release 1.2. The open items are listed at the end.
+This is release 1.2, a late change to the rounding of the weight stage made
+as an ECO on release 1.1 and described under Release 1.2. One ``make signoff``
+from a clean checkout builds release 1.1 and the ECO and ends in SIGNOFF PASS
+on the ECO's configuration of the engine and of the top (run record R22). The
+figures below come from release 1.1's run, R21, unless another run is named,
+and release 1.2 gives the same figures except where its section says
+otherwise. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -433,17 +435,49 @@ the throughput and the timing of every beat are those of release 1.1, so the
 host and the neighbours see no other change.
 
 The change came after hand-off and is made as an ECO on the databases of
-release 1.1, as the Release 1.2 ECO notes describe. In the engine's routed database
-the two gates of each lane that compute the affected column of the weight
-stage take cells of another function and the same footprint, in place, and
-the nets on their pins are routed again incrementally. The engine's ports,
-pins, outline, clock tree and placement are kept. Its netlist, layout and
-views change.
+release 1.1, as the Release 1.2 ECO notes describe. In the engine's routed
+database the two gates of each lane that compute the affected column of the
+weight stage take cells of another function and the same footprint, in place,
+and the nets on their pins are routed again incrementally: 8 cells change,
+none is added, removed or moved, and 9 nets are routed anew (R22). The engine's
+ports, pins, pin order, outline, clock tree and placement are kept, and its
+setup (+28.4 ps at SS) and hold (+11.9 ps at FF) are those of release 1.1.
 
-The top is not synthesized, placed or routed again. Its netlist, placement and
-wiring are those of release 1.1, and it changes only through the engine's
-views and GDS. The top's GDS, which holds the eight engines, takes the new
-engine layout.
+The top is not placed or routed again. Its final stage runs again on release
+1.1's routed database with the engine's new views and GDS, and its DEF,
+netlist and parasitics come out equal to release 1.1's byte for byte. Its
+RTL is synthesized again only as the reference of equivalence, and gives
+release 1.1's netlist. The top's timing in sign-off and in flat timing is
+that of release 1.1 to within 0.1 ps (R22).
+
+``make eco-handoff`` writes release 1.2's hand-off into ``build/eco/handoff/``
+with the names of the table under Hand-off views, and
+``make eco-handoff-changes`` lists which files differ from release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - engine
+     - top
+   * - GDS
+     - changed
+     - changed (it holds the engines)
+   * - LEF
+     - same
+     - same
+   * - Liberty, both modes, SS, TT and FF
+     - changed, by at most 0.01 ps in a few arcs
+     - same
+   * - netlist
+     - changed (eight cells)
+     - same
+   * - SPEF
+     - changed (the rerouted nets)
+     - same
+   * - scan chains, SDC
+     - same
+     - same
 
 Open items
 ----------

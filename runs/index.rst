@@ -228,3 +228,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - 0 beyond stock
      - 688.2 mW, 5,061 s
      - ``r21_release_run.rst``
+   * - R22
+     - both
+     - release 1.2 run: the ECO on release 1.1, make signoff; release bars
+     - met
+     - 0
+     - +1.8 (top), +11.9 (engine)
+     - 2,133
+     - 0 beyond stock
+     - 688.2 mW, 5,904 s
+     - ``r22_release_run.rst``

@@ -17,26 +17,36 @@ sixteen SRAM macros each (blue) and their cells (grey), and the top's
 registers (orange), buffers (red) and other logic (green) in the rings and
 channels.
 
-This is release 1.1 of the hand-off, with its figures from R21: one `make
-signoff` from a clean checkout of `a3c97a0` with `build/` empty, which ends in
-**SIGNOFF PASS** at both levels, passes every one of the project's own checks
-and took 5,061 s. The release bars (`signoff run ... --release`), run at each
-level on the same build, end in SIGNOFF PASS at both levels (R21). The commits
-after `a3c97a0` change documents, the run records, the figures that sign-off's
-record check compares (`runs/signoff.csv`) and the project's rows in
-`signoff/pending`, and no input of a layout stage.
+This is release 1.2 of the hand-off. Release 1.2 rounds the weight stage's
+result to nearest where release 1.1 truncates, and is made as an ECO on
+release 1.1's databases, which make still builds from the frozen RTL and
+scripts (`eco/README.rst`). Its figures come from R22: one `make signoff` from
+a clean checkout of `daa456b` with `build/` empty, which builds release 1.1 and
+the ECO, ends in **SIGNOFF PASS** on both ECO configurations (`bp_engine_eco`,
+`sawfly_bp_eco`), passes every one of the project's own steps on the ECO's
+results and took 5,904 s. The release bars (`signoff run ...
+--release`) end in SIGNOFF PASS for `bp_engine_eco`; those of `sawfly_bp_eco` are recorded in R22 when they end.
 
 Releases are named by their commits:
 
 | release | signed-off commit | run |
 |---|---|---|
+| 1.2 | `daa456b` | R22 |
 | 1.1 | `a3c97a0` | R21 |
 | 1.0 | `894aa58` (documents up to `9a51a4c`) | R19 |
 
-Either release is rebuilt by checking out its commit and running
-`make signoff` with `build/` empty.
+Each release is rebuilt by checking out its commit and running
+`make signoff` with `build/` empty. The commits after `daa456b` change
+documents, run records and the recorded figures (`runs/signoff.csv`), and add
+the mutant proofs (`make mutant-proofs`, with their own macros and synthesis
+wrapper in `tools/`); none changes an input of a layout stage, of the ECO or
+of a sign-off configuration.
 
 ## Targets and results
+
+The table gives the figures of release 1.1 (R21). Release 1.2 (R22) gives the
+same figures at both levels, apart from the engine's netlist, layout and views
+that its ECO changes; its own targets follow in the next table.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -54,6 +64,25 @@ Either release is rebuilt by checking out its commit and running
 | power on the workload | - | engine 78.0 mW, top 688.2 mW with the engines | R21 | `a3c97a0` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | R21 | `a3c97a0` |
 | release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | R21 | `a3c97a0` |
+
+### Release 1.2 targets
+
+Release 1.2's targets are those of its late change. Each figure comes from R22
+at commit `daa456b`.
+
+| figure | 1.1 (R21) | 1.2 target | 1.2 (R22) | state |
+|---|---|---|---|---|
+| engine cells added, removed or resized by the ECO | - | at most 100, fillers and taps aside, none moved | 8 resized (an XOR and an AND of each lane's column-11 half adder take the XNOR and OR of their footprint), 0 added, 0 removed, 0 moved; 9 nets rerouted | met |
+| engine ports, pins, pin order, outline, clock tree | - | unchanged in the frozen check | unchanged, with placement and netlist too (8 gates excepted) | met |
+| top netlist, placement, clock tree, pins, outline | - | unchanged in the frozen check | final DEF, netlist and parasitics equal release 1.1's byte for byte; the frozen check holds ports, netlist, clock tree and logic from release 1.1's netlist, since it refuses a start equal to the final layout | met, with the byte comparison standing in for placement, pins and outline |
+| engine setup at SS, hold at FF | +28.4 ps, +11.9 ps | at least +20 ps, +10 ps | +28.4 ps, +11.9 ps | met |
+| top timing in sign-off and flat timing | hold +1.8 ps; register and port setup +2.7 ps; flat hold +10.1 / +9.0 ps | within 1 ps of 1.1 | sign-off hold +1.8 ps (1.794 ps, as in R21) at FF in both modes; flat timing equal on every figure (`make eco-flat-compare`) | met |
+| throughput on the workload | 31.51 updates per cycle | unchanged | 31.51 | met |
+| equivalence | - | ECO netlist equal to the patched RTL; 1.1's netlist differs only at the weight stage's registers | proved in sign-off (equiv, rtl) and by the project's step at both levels; 1.1's engine differs from 1.2's at 24 register inputs, all `partial_first[11..13]` and `partial_second[12..14]` of the four lanes | met |
+| testbench on the patched design | - | passes on the RTL and both netlists, fails on 1.1's RTL | passes on the RTL and on both netlists in sign-off; all 12 runs fail on 1.1's RTL (`make eco-test`) | met |
+| mutants on the patched design | - | sign-off's check passes | engine 30 of 30 and 17 of 20 control; top 29 of 30 and 19 of 20 | met |
+| scan, four-state reset check, static drop, DRC, LVS, antennas | pass | pass at both levels | pass | met |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS on both ECO configurations in one clean `make signoff` | SIGNOFF PASS on both ECO configurations; 0 of 12 project steps failed | met |
 
 ### Release 1.1 targets
 
@@ -90,15 +119,26 @@ Open:
 - the engine's timing views carry no power, so the top charges each engine its
   sign-off figure of 78.0 mW (`signoff/sawfly_bp.toml`);
 - the trials of R20 ran on a top netlist that synthesis wrote without the
-  engine's view (`make sawfly_bp-final` in an empty build), unlike
-  `make signoff`, so a gain found there must be tried again;
+  engine's view, so a gain found there must be tried again; since release 1.2
+  the top's synthesis waits for the engine's view, and `make synth-sawfly_bp`
+  from an empty build gives the same netlist as `make signoff`;
+- release 1.2's bench, case generator and model tests are the copy that
+  `eco/weight_rounding.patch` makes, which the sign-off lock does not cover
+  (it compares the files at the project's root);
+- sign-off's frozen check refuses a start equal to the final layout, so the
+  top's ECO table starts from release 1.1's netlist, and placement, pins and
+  outline rest on `make eco-top-unchanged`, a byte comparison;
 - the top's drop is judged with every M9 strap as an ideal source; fed at
   bumps 50 um apart it would read about 2.4% (doc/integration.rst);
 - the DRC deck runs on sampled windows (344 of 1,716 at the top);
 - the flow's results move by tens of picoseconds between layouts that differ
   in small ways, and the ECO stage is what closes them (R16);
-- mutants that no test can catch are listed with their reasoning, unproved,
-  in `tb/README.rst`.
+- of the mutants that no test can catch, the SRAM clock gate stuck at 1 is
+  proved by the equivalence checker; the four lane mutants stay unproved,
+  since the checker gives no answer at the top within 20 minutes and finds
+  differences at the engine alone after a short reset, which the top never
+  gives (`tb/README.rst`);
+- CI runs about 46 minutes with release 1.2's checks, against an aim of 30.
 
 Flat timing (`make flat-timing`) reads both levels' routed netlists with their
 parasitics and the top's constraints, whose port budgets it counts from the
@@ -155,7 +195,11 @@ every testbench run in Verilator. Other targets:
 | `make handoff-test` | the withdrawn-shape check fails on a hand-off netlist that holds the 256 x 64 shape |
 | `make census`, `make census-test` | hold cells and buffers of both routed levels by the path or net they serve, and the census failing on a broken netlist |
 | `make pictures` | small pictures of both final layouts |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and the project's own checks |
+| `make eco-source`, `make eco-test` | release 1.2's sources: the patch applied to a copy in build/eco/src with its cases generated, then the copy's model tests and bench, and that bench failing on release 1.1's RTL |
+| `make eco` | release 1.2's levels in build/eco: the ECO on release 1.1's routed engine, its final stage and views, the patched RTL synthesized as the reference, and the top's final stage with the engine's new views and GDS |
+| `make eco-STEP` | a project step (handoff, handoff-test, equiv, scan-shift-LEVEL, xcheck, flat-timing) on release 1.2's results |
+| `make eco-equiv-release`, `make eco-top-unchanged`, `make eco-flat-compare`, `make eco-handoff-changes` | release 1.1's engine differing from release 1.2's at the weight stage's registers alone; the top's layout equal to release 1.1's; flat timing within 1 ps of release 1.1's; the hand-off views that changed |
+| `make signoff` | release 1.1 and the ECO from a clean checkout to GDS, the whole sign-off of both ECO configurations and the project's own checks on the ECO's results |
 
 `build/` holds every result and is rebuilt from the committed files.
 `.ci/run` is the continuous integration script: it runs the tests, sign-off's

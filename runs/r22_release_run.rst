@@ -173,7 +173,7 @@ Release bars
 the release clone after the release run, each with its own ``--out``:
 
 - ``bp_engine_eco``: SIGNOFF PASS, 30 passed, record 16 of 16 (458 s).
-- ``sawfly_bp_eco``: running at the time of this record.
+- ``sawfly_bp_eco``: SIGNOFF PASS, 31 passed (4,277 s).
 
 Not run or open
 ---------------

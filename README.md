@@ -25,7 +25,8 @@ a clean checkout of `daa456b` with `build/` empty, which builds release 1.1 and
 the ECO, ends in **SIGNOFF PASS** on both ECO configurations (`bp_engine_eco`,
 `sawfly_bp_eco`), passes every one of the project's own steps on the ECO's
 results and took 5,904 s. The release bars (`signoff run ...
---release`) end in SIGNOFF PASS for `bp_engine_eco`; those of `sawfly_bp_eco` are recorded in R22 when they end.
+--release`), each with its own `--out` on the same build, end in SIGNOFF PASS
+on both ECO configurations (R22).
 
 Releases are named by their commits:
 

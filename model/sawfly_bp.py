@@ -543,14 +543,18 @@ class Apb:
         self.w1c = False
 
         # bus
+        # an access is decoded in its setup cycle and again in each reset cycle
+        # that holds it, and completes with the last of these
+        held = None
         if self.setup is None and self.index < len(self.ops):
             if pclk >= max(self.ops[self.index][0], self.free_from):
                 self.setup = pclk
                 _, kind, address, wdata = self.ops[self.index]
-                if not plocal:
-                    self.prdata, self.pslverr = self.decode(
-                        address, kind == 'w', wdata, pending)
-        elif self.setup is not None and not plocal:
+                held = self.decode(address, kind == 'w', wdata, pending)
+        elif self.setup is not None and plocal:
+            _, kind, address, wdata = self.ops[self.index]
+            held = self.decode(address, kind == 'w', wdata, pending)
+        elif self.setup is not None:
             _, kind, address, wdata = self.ops[self.index]
             self.result.apb.append(
                 (self.setup, self.prdata, int(self.pslverr)))
@@ -580,6 +584,8 @@ class Apb:
                     self.req = False
                 if self.w1c:
                     self.core_reset = False
+        if held is not None:
+            self.prdata, self.pslverr = held
 
         # synchronizers and reset pipeline
         psync2 = self.psync2

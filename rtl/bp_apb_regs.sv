@@ -109,15 +109,17 @@ module bp_apb_regs (
   end
 
   // read data and error are taken in the setup cycle
+  // an access set up in reset waits for pready, so they are also taken in each
+  // selected reset cycle, and the last of these gives what the access returns
   assign setup = psel && !penable;
 
   always_ff @(posedge pclk) begin
-    if (reset) begin
-      prdata <= '0;
-      pslverr <= 1'b0;
-    end else if (setup) begin
+    if (setup || (reset && psel)) begin
       prdata <= pwrite ? 32'd0 : read_value;
       pslverr <= refuse;
+    end else if (reset) begin
+      prdata <= '0;
+      pslverr <= 1'b0;
     end
   end
 

@@ -246,8 +246,11 @@ clock arrival at the register nearest the mean arrival over the top's own
 registers (in R21, 501.8 ps after ``clk`` at SS and 322.6 ps at FF). A
 neighbour whose registers are clocked at that arrival sees the whole budget. The minimum delay is 0 on every port, so for hold the outside path must
 be no shorter than the time by which the neighbour's clock arrives before that
-mean. Every input is captured by a register next to its pin and every output
-leaves from one, and no input reaches an output without a register. Ports are
+mean. Every input but ``m_vox_tready`` is captured by a register next to its
+pin, every output leaves from one, and no input reaches an output without a
+register. ``m_vox_tready`` has no landing register (Sawfly-BP specification,
+Stream input buffers) and reaches the output register, the read pointer, the
+FIFO count and the reserved count. Ports are
 timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
 .. list-table::
@@ -330,7 +333,7 @@ ring next to each input pin and stage 2 in the south ring next to each output
 pin, and bit ``i`` runs straight down on M7 between them.
 
 - ``pt_out_valid`` in cycle ``n + 2`` equals ``pt_in_valid`` in cycle ``n``, at
-  all times.
+  all times in function mode.
 - ``pt_out_data`` in cycle ``n + 2`` equals ``pt_in_data`` in cycle ``n`` when
   ``pt_in_valid`` was high, and otherwise holds its previous value.
 - The bus has no ready and the stages take no reset, so neither reset drops or

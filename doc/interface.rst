@@ -189,18 +189,19 @@ The ports, the registers, ``WEIGHT`` and its format, and the timing of every
 beat are the same in both releases.
 
 Pass-through. ``pt_out_valid`` in cycle ``n + 2`` equals ``pt_in_valid`` in
-cycle ``n``, at all times, through any reset. ``pt_out_data`` in cycle
+cycle ``n``, at all times in function mode, through any reset. ``pt_out_data`` in cycle
 ``n + 2`` equals ``pt_in_data`` in cycle ``n`` when ``pt_in_valid`` was high,
 and otherwise holds its previous value.
 
 APB
 ---
 
-The APB port has no wait states. A transfer is one setup and one access cycle.
-``apb_pready`` is high whenever the APB domain is out of reset and low while it
-is in reset, so no transfer completes then. Read data and ``apb_pslverr`` are
-registered in the setup cycle. A write takes effect at the end of the access
-cycle.
+Out of reset the APB port has no wait states, and a transfer is one setup and
+one access cycle. ``apb_pready`` is low while the APB domain is in reset, so no
+transfer completes then. An access set up during the APB reset waits for
+``apb_pready`` and is then taken normally. Read data and ``apb_pslverr`` are
+registered in the setup cycle, and an access that waits is registered again in
+each cycle of the reset. A write takes effect at the end of the access cycle.
 
 Registers
 ~~~~~~~~~
@@ -223,8 +224,9 @@ Registers
      - R, W1C
      - 0
      - [0] ``COMMIT_PENDING``; [1] ``CORE_RESET`` (write 1 to clear); [2]
-       ``SINO_TLAST_ERR``; [3] ``VOX_TLAST_ERR``; [4] ``SINO_WAITING``; [15:8]
-       ``SINO_WAIT``, one bit for the engine that the sinogram stream waits for
+       ``SINO_TLAST_ERR``; [3] ``VOX_TLAST_ERR``; [4] ``SINO_WAITING``, high
+       while ``SINO_WAIT`` is not zero; [15:8] ``SINO_WAIT``, one bit for the
+       engine that the sinogram stream waits for
    * - 0x008
      - ``IMG_SIZE``
      - RW
@@ -271,7 +273,9 @@ Commit
 
 A write of 1 to ``CTRL.COMMIT`` while ``COMMIT_PENDING`` is low copies
 ``IMG_SIZE`` and all engine registers into a shadow and raises
-``COMMIT_PENDING``. The core takes the set from the shadow when all engines
+``COMMIT_PENDING``. While the APB domain sees the core in reset (until up to
+three ``pclk`` cycles after the core leaves it), a commit is accepted and
+dropped at once. ``COMMIT_PENDING`` then stays low and ``CORE_RESET`` shows why. The core takes the set from the shadow when all engines
 and the pop controller have taken the previous set, and ``COMMIT_PENDING``
 falls once the handshake has returned to rest. A commit takes at least about
 six ``pclk`` cycles.
@@ -284,9 +288,10 @@ Where requests meet
 
    * - case
      - outcome
-   * - commit while the core is in reset
-     - accepted, then dropped when the request is cancelled; ``CORE_RESET``
-       shows why
+   * - commit while the APB domain sees the core in reset (until up to three
+       ``pclk`` cycles after the core leaves it)
+     - accepted and dropped at once; ``COMMIT_PENDING`` stays low and
+       ``CORE_RESET`` shows why
    * - commit while ``COMMIT_PENDING`` is high
      - refused with ``apb_pslverr``; the pending set is unchanged
    * - register writes while a commit is pending
@@ -310,7 +315,9 @@ Where requests meet
        the pass-through is unaffected
    * - ``presetn`` alone, in traffic
      - APB registers clear; a commit in flight is either taken whole by the
-       core or dropped, never torn or taken twice; the core's passes go on
+       core or dropped, never torn or taken twice; the core's passes go on.
+       The registers do not show which, so the host resets the core as well
+       and commits every set again
    * - both resets
      - as both above; the block starts empty
    * - transfer in the first cycle after a reset ends

@@ -224,7 +224,8 @@ start.
    set.
 
 The host must send, for each engine enabled in a set, exactly one row, in the
-order of the sets. An engine disabled in a set takes no row for it. A row sent
+order of the sets: every row of a set before any row of a later set, and
+within a set in any engine order. An engine disabled in a set takes no row for it. A row sent
 for an engine whose idle half is already loaded waits, and holds every row
 behind it, until that engine takes its next set.
 
@@ -563,9 +564,9 @@ Stage 1 flops sit in the north ring next to each input pin and stage 2 flops in
 the south ring next to each output pin. Bit ``i`` enters and leaves at the same
 x. The stages take no reset, because the bus has no ready and a core reset must
 not drop the neighbour's beats. ``pt_out_valid`` follows ``pt_in_valid`` two
-cycles later at all times. Stage 1 data flops are not gated, because
-``pt_in_valid`` cannot reach gates spread over 500 um within the 320 ps input
-budget. Stage 2 data flops are gated by the registered stage 1 valid, so
+cycles later at all times in function mode. Stage 1 data flops are not gated,
+because ``pt_in_valid`` cannot reach gates spread over 500 um within the 320 ps
+input budget. Stage 2 data flops are gated by the registered stage 1 valid, so
 ``pt_out_data`` holds the last valid beat while ``pt_out_valid`` is low.
 
 Each data bit runs on M7 from its stage 1 flop to its stage 2 flop through two
@@ -806,11 +807,11 @@ Clocks, resets and modes
    * - ``core_clk``
      - ``clk``
      - 714 ps
-     - asynchronous to the others
+     - asynchronous, at any phase and ratio, each at its period or slower
    * - ``apb_clk``
      - ``pclk``
      - 10 ns
-     - asynchronous to the others
+     - asynchronous, at any phase and ratio, each at its period or slower
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
@@ -905,8 +906,9 @@ either.
 No port accepts a transfer while the logic behind it is in reset.
 ``s_sino_tready``, ``s_vox_tready`` and ``m_vox_tvalid`` are low from the
 cycle after the reset reaches their units until the stretched reset ends.
-``apb_pready`` is low while the APB domain is in reset. A transfer in progress
-at the reset is lost. A transfer in the first cycle after a reset ends is taken
+``apb_pready`` is low while the APB domain is in reset, so an APB access set up
+then waits for it (Sawfly-BP interface manual, APB). A stream beat in flight at
+the reset is lost. A transfer in the first cycle after a reset ends is taken
 normally.
 
 Scan

@@ -35,7 +35,8 @@ signed-off releases are named by their commits:
 Each release is rebuilt by checking out its commit and running
 `make signoff` with `build/` empty; for release 1.2 that builds release 1.1,
 applies the rounding patch to a copy of the sources and runs the ECO on the
-routed engine (the `eco/` folder of that commit describes it). Release 1.2's
+routed engine. That ECO's scripts, patch and sign-off configurations stay in
+`eco/`, outside the build and CI, and run at `daa456b`. Release 1.2's
 figures come from R22: one `make signoff` from a clean checkout of `daa456b`
 ends in **SIGNOFF PASS** on both of its ECO configurations and passes every
 one of the project's own steps (5,904 s), and the release bars

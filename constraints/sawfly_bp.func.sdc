@@ -75,6 +75,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # resets
 # rst_n and presetn are asynchronous at the pins and reach only the first stages of their own
 # synchronizers in the west ring, so they are bounded to one core period and have no hold check
+# an unclocked port has no arrival, so each is given one at its own clock's edge for the bound
+set_input_delay 0 -clock [get_clocks core_clk] [get_ports rst_n]
+set_input_delay 0 -clock [get_clocks apb_clk] [get_ports presetn]
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -33,6 +33,9 @@ set_output_delay {*}$scan_outside -min 0 $shift_outputs
 # resets
 # rst_n and presetn are asynchronous at the pins and reach only the first stages of their own
 # synchronizers in the west ring, so they are bounded and have no hold check
+# an unclocked port has no arrival, so each is given one at its own clock's edge for the bound
+set_input_delay 0 -clock [get_clocks scan_clk] [get_ports rst_n]
+set_input_delay 0 -clock [get_clocks scan_clk] [get_ports presetn]
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -3,8 +3,9 @@
 CASES_DIR := $(BUILD)/cases
 
 # a mutant of checks/cases/mutants is applied to a copy of the sources, whose bench is built clean
-# there, and must fail its case at a result
-# $(call case_mutant,CASE,MUTANT,PLUSARGS,OUT_DIR)
+# there, and must fail its case with a mismatch whose first words match MISMATCH (an extended regular
+# expression, m_vox by default, so at a result)
+# $(call case_mutant,CASE,MUTANT,PLUSARGS,OUT_DIR[,MISMATCH])
 define case_mutant
 	@work=$(4)/mutants/$(2); rm -rf $$work; mkdir -p $$work/source; \
 		cp -r rtl tb design.json $$work/source/; \
@@ -13,10 +14,10 @@ define case_mutant
 			"$(3)") > $$work/run.log 2>&1; then \
 			echo "$(2): missed"; exit 1; fi; \
 		log=$$work/bench/test=$(1),cases=$(notdir $(CASES_DIR)).log; \
-		if test -x $$work/bench/obj/bench && grep -qx 'BENCH FAIL' $$log && grep -q '^mismatch: m_vox ' $$log; then \
-			echo "$(2): caught, $$(grep -c '^mismatch: ' $$log) mismatches, first: $$(grep -m1 '^mismatch: ' $$log | cut -d' ' -f2-7)"; \
+		if test -x $$work/bench/obj/bench && grep -qx 'BENCH FAIL' $$log && grep -qE '^mismatch: ($(or $(5),m_vox)) ' $$log; then \
+			echo "$(2): caught, $$(grep -c '^mismatch: ' $$log) mismatches, first: $$(grep -m1 -E '^mismatch: ($(or $(5),m_vox)) ' $$log | cut -d, -f1 | cut -d' ' -f2-)"; \
 		else \
-			echo "$(2): the run failed without a result mismatch, see $$work/run.log"; exit 1; \
+			echo "$(2): the run failed without a mismatch matching '$(or $(5),m_vox)', see $$work/run.log"; exit 1; \
 		fi
 endef
 
@@ -54,3 +55,22 @@ weight-steps-test: weight-steps-case
 # clears that bit alone, which no locked case gives; the patch sits in engine 0, as sign-off places it
 weight-steps-test-mutant: weight-steps-test
 	$(call case_mutant,weight_steps_0,weight_compare,$(call weight_steps_run,0),$(WEIGHT_STEPS))
+
+# accesses set up in the stretched APB reset, each in the first cycle after presetn rises
+APB_RESET := $(BUILD)/apb_reset
+APB_RESET_RUN = +test=apb_reset_access +cases=$(abspath $(CASES_DIR))
+
+.PHONY: apb-reset-case apb-reset-test apb-reset-test-mutant
+apb-reset-case:
+	$(PYTHON) checks/cases/apb_reset_access.py $(CASES_DIR)
+
+apb-reset-test: apb-reset-case
+	$(PYTHON) tb/run_bench.py --jobs $(THREADS) --out $(APB_RESET)/bench "$(APB_RESET_RUN)"
+	@echo "apb-reset-test: PASS"
+
+# read data and pslverr cleared in every reset cycle and loaded only in a setup cycle out of reset pass
+# every locked case. The mutant must fail the bench's read data or pslverr check, not only its check of
+# the setup edge.
+APB_RESULT := apb (read [0-9]+ of [0-9a-f]+ at|access [0-9]+ \( *(read|write) [0-9a-f]+\) pslverr)
+apb-reset-test-mutant: apb-reset-test
+	$(call case_mutant,apb_reset_access,setup_only_read,$(APB_RESET_RUN),$(APB_RESET),$(APB_RESULT))

@@ -364,6 +364,24 @@ def test_apb_reset_keeps_the_pass():
     assert result.apb[-1][0] == 130 and result.apb[-1][1] == 0
 
 
+def test_access_set_up_in_apb_reset():
+    rnd = random.Random(13)
+    passes = random_passes(rnd, 16, 4, 1)
+    stim = build(16, 4, passes, end_cycle=5000)
+    stim.sino[10] = stim.sino[10][:2] + (1,) + stim.sino[10][3:]
+
+    # each access set up in the cycle after presetn rises, in the stretched reset
+    stim.resets = [('apb', edge, 4) for edge in (200, 220, 240, 260)]
+    stim.apb += [(206, 'r', STATUS, 0), (226, 'r', 0x00C, 0),
+                 (246, 'w', 0x20C, 1), (266, 'w', IMG_SIZE, 0x0155003C),
+                 (0, 'r', IMG_SIZE, 0)]
+    result = run(stim)
+    assert [(setup, rdata, slverr) for setup, rdata, slverr
+            in result.apb[-5:-1]] == [(206, 0x04, 0), (226, 0, 1),
+                                      (246, 0, 1), (266, 0, 0)]
+    assert result.apb[-1][1:] == (0x0155003C, 0)
+
+
 def test_tlast_errors_change_nothing_else():
     rnd = random.Random(11)
     passes = random_passes(rnd, 16, 4, 1)

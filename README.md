@@ -244,6 +244,7 @@ every testbench run in Verilator. Other targets:
 | `make gating-test`, `make gating-test-mutants` | every clock gate and the lane group's load enables over the workload, and the test failing on each mutant of `checks/mutants` and `checks/gating/mutants` |
 | `make sino-gaps-test`, `make weight-steps-test` | cases outside the locked set, written from the model into `build/cases` and run in the bench: sinogram beats with gaps within a row, and each engine's weight changed one bit at a time |
 | `make sino-gaps-test-mutant`, `make weight-steps-test-mutant` | the same tests on the design and failing at a result on their mutants of `checks/cases/mutants` |
+| `make apb-reset-test`, `make apb-reset-test-mutant` | an access set up in the first `pclk` cycle after each `presetn` pulse, run in the bench, and the test failing at read data or `apb_pslverr` on its mutant of `checks/cases/mutants` |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, netlists, one SPEF a level, Liberty at SS, TT and FF in both modes, SDCs, with the withdrawn-shape check on every netlist |
 | `make clock-table` | the top's clock latency table of the integration notes, from the hand-off views |
 | `make handoff-test` | the withdrawn-shape check fails on a hand-off netlist that holds the 256 x 64 shape |

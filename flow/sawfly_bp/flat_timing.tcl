@@ -19,6 +19,7 @@ set run_json [file join $out_dir $run.json]
 file delete $run_json
 set report [open [file join $out_dir $run.rpt] w]
 set faults {}
+set failures {}
 set figures [dict create mode $mode corner $corner check $check_name]
 
 proc fault {text} {
@@ -83,9 +84,10 @@ proc nest {text} {
 # the run's own figures, then a summary of every run present beside the
 # levels' own final figures
 proc finish {} {
-  global figures faults report out_dir run_json started
+  global figures faults failures pending report out_dir run_json started
   dict set figures run [expr {[llength $faults] ? "failed" : "complete"}]
   dict set figures faults [json_list $faults]
+  dict set figures failures [json_list $failures]
   dict set figures runtime_s [expr {([clock milliseconds] - $started) / 1000.0}]
   set out [open $run_json w]
   puts $out [json_object $figures]
@@ -107,6 +109,11 @@ proc finish {} {
 
   if {[llength $faults]} {
     puts $report "\n[llength $faults] fault(s), so the figures above do not stand"
+    close $report
+    exit 1
+  }
+  if {[llength $failures]} {
+    puts $report "\nno faults, but [llength $failures] miss(es) that $pending does not list"
     close $report
     exit 1
   }
@@ -144,6 +151,7 @@ set block_spef [setting FLAT_BLOCK_SPEF [file join $flow_root build $block pnr $
 set block_sdc [setting FLAT_BLOCK_SDC [file join $flow_root constraints $block.func.sdc]]
 set sdc [setting FLAT_SDC [file join $flow_root constraints $design.$mode.sdc]]
 set libs [corner_libs $corner]
+set pending [setting FLAT_PENDING [file join $flow_root signoff pending]]
 
 puts $report "flat timing of $design, $mode mode, $corner corner ($check_name)"
 set files [list "top netlist" $top_netlist "top parasitics" $top_spef]
@@ -154,6 +162,7 @@ lappend files constraints $sdc
 foreach lib $libs {
   lappend files liberty $lib
 }
+lappend files "pending rows" $pending
 section inputs [join [lmap {label path} $files {format "  %-18s %s" $label $path}] \n]
 
 foreach {label path} $files {
@@ -162,6 +171,35 @@ foreach {label path} $files {
   }
 }
 if {![file readable $top_netlist] || ($block ne "" && ![file readable $block_netlist])} {
+  finish
+}
+
+# pending rows
+# the run stops on a list it can't read, since no verdict can be given without it
+set pending_rows {}
+if {![file readable $pending]} {
+  finish
+}
+if {[catch {read_text $pending} text]} {
+  fault "pending rows $pending do not read: $text"
+  finish
+}
+set number 0
+set unread 0
+foreach line [split $text \n] {
+  incr number
+  if {[string trim $line] eq "" || [string match "#*" [string trimleft $line]]} continue
+  if {![regexp {^(\S+)  +(\S.*)$} $line -> key reason]} {
+    fault "$pending line $number is not a key, two spaces and a reason"
+    incr unread
+  } elseif {[string match flat_timing_* $key] && [dict exists $pending_rows $key]} {
+    fault "$pending lists $key twice"
+    incr unread
+  } else {
+    dict set pending_rows $key $reason
+  }
+}
+if {$unread} {
   finish
 }
 
@@ -384,16 +422,27 @@ if {$block ne "" && [file readable $block_sdc]} {
 }
 section "taken from the block's constraints" [expr {[llength $taken] ? [join $taken \n] : "  nothing"}]
 
+# a single gap is worded in the singular ("There is 1 unconstrained endpoint"),
+# so that one is keyed as the plural to keep a lone endpoint from reading as none
 with_output_to_variable text {check_setup -verbose}
 set gaps {}
+set unconstrained {}
+set listing 0
 foreach line [split $text \n] {
   if {[regexp {^Warning: There (?:are|is) (\d+) (.*?)\.?$} $line -> count what]} {
+    set listing [regexp {^unconstrained endpoints?$} $what]
+    if {$listing} {
+      set what "unconstrained endpoints"
+    }
     dict set gaps [string map {" " _ - _} $what] $count
+  } elseif {$listing && [regexp {^\s+(\S+)} $line -> name]} {
+    lappend unconstrained $name
   }
 }
 section "constraint gaps" [expr {[string trim $text] eq "" ? "  none" : $text}]
 dict set figures constraint_gaps [json_object $gaps 2]
-dict set figures unconstrained_endpoints [expr {[dict exists $gaps unconstrained_endpoints] ? [dict get $gaps unconstrained_endpoints] : 0}]
+set unconstrained_count [expr {[dict exists $gaps unconstrained_endpoints] ? [dict get $gaps unconstrained_endpoints] : 0}]
+dict set figures unconstrained_endpoints $unconstrained_count
 
 # slack
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
@@ -409,6 +458,48 @@ dict set figures fanout_violations [sta::max_fanout_violation_count]
 section slack [format "  %s worst %.1f ps, total %.1f ps, %d endpoints failing\n  limits: %d slew, %d capacitance, %d fanout" \
   $check_name $worst $total $violators [dict get $figures slew_violations] \
   [dict get $figures capacitance_violations] [dict get $figures fanout_violations]]
+
+# verdict
+# violating or unconstrained endpoints fail the run unless the pending rows
+# hold the key flat_timing_MODE_CORNER (flat_timing_shift_fast, say) whose
+# reason gives each figure that misses, the worst slack as "-8.0 ps" and the
+# count as "3 unconstrained endpoints". Only that exact key counts
+set pending_key flat_timing_$run
+set misses {}
+if {$violators} {
+  set figure [format %.1f $worst]
+  lappend misses [format "%s misses on %d endpoints, worst %s ps" $check_name $violators $figure] \
+    "$figure ps" "(?:^|\[^0-9.\])[string map {. \\.} $figure] ps\\M"
+}
+if {$unconstrained_count} {
+  set figure "$unconstrained_count unconstrained endpoint[expr {$unconstrained_count == 1 ? "" : "s"}]"
+  lappend misses [expr {[llength $unconstrained] ? "$figure, such as [lindex $unconstrained 0]" : $figure}] \
+    $figure "(?:^|\[^0-9.\])$unconstrained_count unconstrained endpoints?\\M"
+}
+set lines {}
+foreach {text figure pattern} $misses {
+  if {![dict exists $pending_rows $pending_key]} {
+    lappend failures $text
+    lappend lines "FAIL: $text, and $pending has no row $pending_key"
+  } elseif {![regexp $pattern [dict get $pending_rows $pending_key]]} {
+    lappend failures $text
+    lappend lines "FAIL: $text, and the row $pending_key of $pending does not give $figure"
+  } else {
+    lappend lines "PENDING: $text, listed as $pending_key in $pending"
+  }
+}
+foreach line $lines {
+  puts "flat timing: $line"
+}
+if {![llength $misses]} {
+  lappend lines "  met, with no unconstrained endpoint"
+  if {[dict exists $pending_rows $pending_key]} {
+    lappend lines "  the row $pending_key of $pending lists nothing that misses now"
+  }
+}
+section verdict [join $lines \n]
+dict set figures pending_key $pending_key
+dict set figures verdict [expr {[llength $failures] ? "failed" : ([llength $misses] ? "pending" : "met")}]
 
 # SRAM clock pins
 set memory_clocks {}

@@ -199,7 +199,12 @@ paths alone, since the lockup latches borrow and meet setup at 0 ps, and it
 fails if that figure can't be found. Sign-off's setup report lists the five
 worst paths of each path group, which for `core_clk` are lockup latch paths
 at 0 ps, so the figure for the register and port paths comes from flat timing
-alone.
+alone. Each mode and corner fails on an endpoint that misses or is
+unconstrained, unless `signoff/pending` holds the row `flat_timing_MODE_CORNER`
+(for example `flat_timing_shift_fast`) whose reason gives the worst slack
+(`-8.0 ps`) or the count of unconstrained endpoints that the run reads;
+`make flat-timing-test` shows it failing at a core clock cut by 100 ps and on
+an output without its delay.
 
 ## RTL freeze
 

@@ -74,3 +74,21 @@ apb-reset-test: apb-reset-case
 APB_RESULT := apb (read [0-9]+ of [0-9a-f]+ at|access [0-9]+ \( *(read|write) [0-9a-f]+\) pslverr)
 apb-reset-test-mutant: apb-reset-test
 	$(call case_mutant,apb_reset_access,setup_only_read,$(APB_RESET_RUN),$(APB_RESET),$(APB_RESULT))
+
+# boundaries that cross the far end of every engine's row, whose last samples are loud
+ROW_END := $(BUILD)/row_end
+ROW_END_RUN = +test=row_end +cases=$(abspath $(CASES_DIR))
+
+.PHONY: row-end-case row-end-test row-end-test-mutant
+row-end-case:
+	$(PYTHON) checks/cases/row_end.py $(CASES_DIR)
+
+row-end-test: row-end-case
+	$(PYTHON) tb/run_bench.py --jobs $(THREADS) --out $(ROW_END)/bench "$(ROW_END_RUN)"
+	@echo "row-end-test: PASS"
+
+# group_high loaded only while no group completes keeps a stale clamp flag for every group that
+# completes in its first cycle, and no locked case takes engine 4 beyond the end of its row. The
+# patch sits in engine 4, as sign-off places it.
+row-end-test-mutant: row-end-test
+	$(call case_mutant,row_end,high_complete,$(ROW_END_RUN),$(ROW_END))

@@ -176,12 +176,14 @@ Open:
 - the flow's results move by tens of picoseconds between layouts that differ
   in small ways, and the ECO stage is what closes them (R16);
 - the mutants that the bench cannot catch (release 1.3's draw: five at the
-  engine, one at the top, with release 1.2's `interp_reset` kept) are
+  engine, two at the top, with release 1.2's `interp_reset` kept) are
   caught by the project's own tests: the six that leave a clock gate open, or
   closed in reset, or a load enable on fail the gating test
   (`make gating-test`), which binds its checks into the design and so stands
-  outside sign-off, and the arbiter's weight gate blind to bit 4 of the held
-  weight fails the weight steps cases (`make weight-steps-test`); of the six
+  outside sign-off, the arbiter's weight gate blind to bit 4 of the held
+  weight fails the weight steps cases (`make weight-steps-test`), and engine
+  4's clamp flag loaded only while no group completes fails the row end case
+  (`make row-end-test`); of the six
   the SRAM clock gate stuck at 1 is also proved by the equivalence checker,
   while the five lane mutants stay unproved, since the checker gives no answer
   at the top within 20 minutes and finds differences at the engine alone
@@ -249,6 +251,7 @@ every testbench run in Verilator. Other targets:
 | `make gating-test`, `make gating-test-mutants` | every clock gate and the lane group's load enables over the workload, and the test failing on each mutant of `checks/mutants` and `checks/gating/mutants` |
 | `make sino-gaps-test`, `make weight-steps-test` | cases outside the locked set, written from the model into `build/cases` and run in the bench: sinogram beats with gaps within a row, and each engine's weight changed one bit at a time |
 | `make sino-gaps-test-mutant`, `make weight-steps-test-mutant` | the same tests on the design and failing at a result on their mutants of `checks/cases/mutants` |
+| `make row-end-test`, `make row-end-test-mutant` | voxel boundaries of every engine crossing the ends of rows with loud last samples, run in the bench, and the test failing at a result on its mutant of `checks/cases/mutants` |
 | `make apb-reset-test`, `make apb-reset-test-mutant` | an access set up in the first `pclk` cycle after each `presetn` pulse, run in the bench, and the test failing at read data or `apb_pslverr` on its mutant of `checks/cases/mutants` |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, netlists, one SPEF a level, Liberty at SS, TT and FF in both modes, SDCs, with the withdrawn-shape check on every netlist |
 | `make clock-table` | the top's clock latency table of the integration notes, from the hand-off views |

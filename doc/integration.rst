@@ -7,15 +7,11 @@ four copies of the top. Ports, registers and the behaviour seen at them are
 given in the Sawfly-BP interface manual, and the arithmetic, clocking and
 floorplan in the Sawfly-BP specification.
 
-The last signed-off release is 1.2, a late change to the rounding of the
-weight stage made as an ECO on release 1.1 and described under Release 1.2.
-One ``make signoff`` from a clean checkout of its commit builds release 1.1
-and the ECO and ends in SIGNOFF PASS on the ECO's configuration of the engine
-and of the top (run record R22). The figures below come from release 1.1's
-run, R21, unless another run is named, and release 1.2 gives the same figures
-except where its section says otherwise. The development head builds release
-1.2's function from the RTL as a new implementation of both levels, towards
-release 1.3. The open items are listed at the end.
+The last signed-off release is 1.3, a new implementation of both levels with
+release 1.2's function at lower power, described under Release 1.3. One
+``make signoff`` from a clean checkout of its commit ends in SIGNOFF PASS at
+both levels (run record R27). The figures below come from R27 unless another
+run is named. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -165,7 +161,7 @@ west ring, selected by ``test_mode``, pass ``scan_clk`` to both domains in
 shift mode. Sign-off takes 21 ps of setup and 8 ps of hold uncertainty on
 every clock.
 
-The latencies below are read from the hand-off views of run record R21 by
+The latencies below are read from the hand-off views of run record R27 by
 ``make clock-table``: the netlist, its SPEF and the mode's constraints are
 read in one session a mode and corner, with the engines by
 their hand-off Liberty views. Each register's arrival is the mean of its early
@@ -175,7 +171,7 @@ the top's own flops (10,897 on ``clk``, 1,911 on ``pclk`` and 12,808 on
 clock pins. The model's range is the least and most clock tree path of the
 top's own timing view at a 20 ps input slew, which reaches into the engines.
 Flat timing, with the engines' netlists and parasitics, reads the same means
-at FF (322.6 ps on ``clk``, 331.1 ps on ``scan_clk``).
+at FF (291.9 ps on ``clk``, 301.9 ps on ``scan_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -186,64 +182,64 @@ at FF (322.6 ps on ``clk``, 331.1 ps on ``scan_clk``).
      - engine clock pins
      - model's range
    * - ``clk``, SS
-     - 501.8 ps
-     - 54.1 ps
-     - 261.3 to 273.0 ps
-     - 449.7 to 538.2 ps
+     - 461.1 ps
+     - 38.0 ps
+     - 207.4 to 247.2 ps
+     - 397.1 to 501.6 ps
    * - ``clk``, TT
-     - 386.8 ps
-     - 52.4 ps
-     - 196.2 to 214.0 ps
-     - 335.1 to 423.3 ps
+     - 352.7 ps
+     - 34.7 ps
+     - 157.8 to 194.9 ps
+     - 293.5 to 380.3 ps
    * - ``clk``, FF
-     - 322.6 ps
-     - 52.1 ps
-     - 159.8 to 182.3 ps
-     - 270.6 to 357.9 ps
+     - 291.9 ps
+     - 34.6 ps
+     - 131.1 to 165.8 ps
+     - 236.5 to 313.4 ps
    * - ``pclk``, SS
-     - 454.4 ps
-     - 12.0 ps
+     - 371.9 ps
+     - 26.0 ps
      -
-     - 411.8 to 468.4 ps
+     - 345.4 to 392.0 ps
    * - ``pclk``, TT
-     - 346.1 ps
-     - 21.3 ps
+     - 273.8 ps
+     - 14.3 ps
      -
-     - 312.1 to 363.4 ps
+     - 257.7 to 286.2 ps
    * - ``pclk``, FF
-     - 284.1 ps
-     - 26.8 ps
+     - 218.5 ps
+     - 7.5 ps
      -
-     - 254.4 to 302.9 ps
+     - 202.2 to 232.3 ps
    * - ``scan_clk``, SS
-     - 524.0 ps
-     - 54.1 ps
-     - 285.8 to 297.4 ps
-     - 470.1 to 565.1 ps
+     - 488.7 ps
+     - 47.3 ps
+     - 232.6 to 272.4 ps
+     - 424.1 to 528.9 ps
    * - ``scan_clk``, TT
-     - 400.5 ps
-     - 57.8 ps
-     - 212.6 to 230.5 ps
-     - 353.6 to 442.8 ps
+     - 369.3 ps
+     - 34.7 ps
+     - 174.8 to 211.9 ps
+     - 313.4 to 400.2 ps
    * - ``scan_clk``, FF
-     - 331.1 ps
-     - 64.0 ps
-     - 171.6 to 194.0 ps
-     - 285.5 to 372.6 ps
+     - 301.9 ps
+     - 34.6 ps
+     - 143.1 to 177.9 ps
+     - 251.7 to 328.4 ps
 
-Inside the engine, flat timing of R21 (the engines' routed netlists and
-parasitics) puts the flops' mean 208.6 to 212.9 ps after each engine's clock
-pin at SS and 122.1 to 123.9 ps at FF, with a spread of 16.4 and 9.5 ps. The
-engines' flops therefore arrive 15.9 to 29.1 ps before the top's mean at SS,
-and 17.7 to 38.8 ps before it at FF. The engine's tree at TT was not read
-flat.
+Inside the engine, flat timing of R27 (the engines' routed netlists and
+parasitics) puts the flops' mean 226.6 to 233.6 ps after each engine's clock
+pin at SS and 132.7 to 136.4 ps at FF, with a spread of 17.4 and 11.3 ps. The
+engines' flops therefore arrive from 27.0 ps before to 19.4 ps after the top's
+mean at SS, and from 28.0 ps before to 10.3 ps after it at FF. The engine's
+tree at TT was not read flat.
 
 Port budgets
 ------------
 
 A budget is the time that the outside of the block may take, counted from the
 clock arrival at the register nearest the mean arrival over the top's own
-registers (in R21, 501.8 ps after ``clk`` at SS and 322.6 ps at FF). A
+registers (in R27, 461.1 ps after ``clk`` at SS and 291.9 ps at FF). A
 neighbour whose registers are clocked at that arrival sees the whole budget. The minimum delay is 0 on every port, so for hold the outside path must
 be no shorter than the time by which the neighbour's clock arrives before that
 mean. Every input but ``m_vox_tready`` is captured by a register next to its
@@ -288,9 +284,9 @@ timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 ``rst_n`` and ``presetn`` are asynchronous. Each reaches only the first stage
 of its synchronizer, within 714 ps of the pin and with no hold check.
 
-Setup is met at SS and hold at FF in both modes (run record R21). The least
-hold margin is 1.8 ps, in shift mode at FF from an engine into the reduction
-chain.
+Setup is met at SS and hold at FF in both modes (run record R27). The least
+hold margin is 3.2 ps, in shift mode at FF from ``s_vox_tdata[112]`` to its
+landing register, and 5.4 ps in function mode.
 
 Resets
 ------
@@ -361,7 +357,7 @@ top's drop is judged with every M9 strap held at the supply along its whole
 length, so the chip's grid must feed each strap along its length, and its own
 drop up to the straps is not part of the block's 3%. The engine's drop is
 judged with its supply fed at the 399 VDD and 399 VSS points where the top's
-M6 stripes land on its straps (run records R16 and R21).
+M6 stripes land on its straps (run records R16 and R27).
 
 .. list-table::
    :header-rows: 1
@@ -372,15 +368,15 @@ M6 stripes land on its straps (run records R16 and R21).
      - share
      - run
    * - ``sawfly_bp``
-     - 1.37% (9.59 mV)
-     - 1.55% (10.9 mV)
+     - 1.34% (9.36 mV)
+     - 1.53% (10.7 mV)
      - 2.0%
-     - R21
+     - R27
    * - ``bp_engine``
-     - 0.54% (3.79 mV)
-     - 0.43% (2.98 mV)
+     - 0.39% (2.74 mV)
+     - 0.36% (2.52 mV)
      - 1.0%
-     - R21
+     - R27
 
 These figures are estimates, because the current comes from the SRAM's
 typical-only view. The top's figure holds every M9 strap at the supply along
@@ -417,14 +413,14 @@ the APB tree to the core tree, in chains 0 to 3 and 10 to 15) hold each bit
 across a change of clock tree. Every scan flop's output inverts, so the chains
 of 4,205 flops invert. The order of every chain is in
 ``sawfly_bp.scan_chains.json``. The scan shift simulation flushes all sixteen chains of the routed top with both resets held
-high and checks their order (run record R21).
+high and checks their order (run record R27).
 
 Power
 -----
 
 On the workload of two passes of a 256 x 64 image (7.57 us), the block draws
-688.2 mW at TT (R21), of which the top's own cells 64.2 mW. Each engine draws
-78.0 mW (R21). The engine's timing views carry no power groups, so the top's
+662.8 mW at TT (R27), of which the top's own cells 52.4 mW. Each engine draws
+76.3 mW (R27). The engine's timing views carry no power groups, so the top's
 power and drop charge each engine that figure (``power.macro_mw`` in the top's
 sign-off configuration). The figures are
 estimates, because the SRAM power comes from its typical-only view with
@@ -488,18 +484,18 @@ Release 1.3
 -----------
 
 Release 1.3 is a new implementation of both levels with release 1.2's
-function, ports, pins, pin order and outlines. Its release run is R26 (commit
-``606814b``), which signs off both levels; the engine's release bar passes and
-the top's is still to be run. The engine carries 14 more clock gates, and the top
-carries planned repeaters on the pass-through. Figures on the workload and at
-the corners:
+function, ports, pins, pin order and outlines. Its release run is R27 (commit
+``9b0cd68``), which signs off both levels, and the release bars of both
+levels pass. The engine carries 14 more clock gates, and the top carries
+planned repeaters on the pass-through. Figures on the workload and at the
+corners:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 (R22)
-     - release 1.3 (R26)
+     - release 1.3 (R27)
    * - engine power, the top's charge for each engine
      - 77.995 mW
      - 76.293 mW
@@ -508,16 +504,16 @@ the corners:
      - +20.9 ps, +12.2 ps
    * - the top's own power
      - 64.15 mW
-     - 53.19 mW
+     - 52.42 mW
    * - block power
      - 688.15 mW
-     - 663.53 mW
+     - 662.77 mW
    * - top setup at SS, hold at FF in sign-off
      - met, +1.8 ps
-     - met, +5.2 ps
+     - met, +3.2 ps
    * - routed cells, engine and top
      - 29,832 and 75,481
-     - 30,675 and 72,796
+     - 30,675 and 69,502
 
 The engine's ``load_valid`` and ``cfg_valid`` ports now drive clock-gate
 enables directly, besides their port registers, so the top's paths into them
@@ -525,7 +521,7 @@ keep the same 430 ps input budget and must also meet the gates' setup. The
 registers behind those gates keep no value through a reset, and nothing reads
 them before the first valid.
 
-The hand-off views of release 1.3, as ``make handoff`` wrote them in R26
+The hand-off views of release 1.3, as ``make handoff`` wrote them in R27
 (bytes):
 
 .. list-table::
@@ -536,22 +532,22 @@ The hand-off views of release 1.3, as ``make handoff`` wrote them in R26
      - ``sawfly_bp``
    * - GDS
      - 42,468,822
-     - 212,279,862
+     - 208,053,036
    * - LEF
      - 91,279
      - 534,734
    * - netlist
      - 5,170,061
-     - 8,784,167
+     - 8,490,045
    * - SPEF (one for every corner)
      - 38,515,148
-     - 149,149,685
+     - 145,720,656
    * - Liberty, a mode and corner
      - 1,472,206 to 1,513,982
-     - 6,631,213 to 7,084,582
+     - 6,635,299 to 7,041,933
    * - SDC, function and shift
      - 2,646 and 1,442
-     - 5,049 and 2,749
+     - 5,275 and 2,976
    * - scan chain list
      - 522,153
      - 947,259
@@ -565,11 +561,11 @@ Open items
    * - item
      - state
    * - hold in shift mode
-     - met with 1.8 ps to spare from an engine into the reduction chain (R21),
-       which is thin
+     - met with 3.2 ps to spare on ``s_vox_tdata[112]`` into its landing
+       register (R27), which is thin
    * - global routing
-     - 2,133 tracks over capacity before repair, although every net routes
-       with no violation (R16, R21)
+     - the top's last global route ends 726 tracks over its adjusted
+       capacity, although every net routes with no violation (R27)
    * - SRAM layout
      - the GDS cells of ``fakeram7_256x32`` are empty and must be replaced
        at the chip merge

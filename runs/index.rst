@@ -278,3 +278,13 @@ uncertainty and 5% derates. A dash means the stage did not produce the figure.
      - -
      - engine 76.29 mW, top's own 53.19 mW, block 663.5 mW
      - ``r26_release_runs.rst``
+   * - R27
+     - both
+     - release 1.3 run: one clean ``make signoff`` (``9b0cd68``), SIGNOFF PASS at both levels, 0 of 10 steps failed
+     - +20.9 (engine), met (top)
+     - 0
+     - +12.2 (engine), +3.2 (top)
+     - 3 (engine), 726 (top)
+     - -
+     - engine 76.29 mW, top's own 52.42 mW, block 662.8 mW
+     - ``r27_release_run.rst``

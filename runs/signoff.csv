@@ -27,19 +27,19 @@ bp_engine_eco,synth_cells,21955
 bp_engine_eco,timed_endpoints,22166
 bp_engine_eco,wire_length_um,204118
 sawfly_bp,bench_updates_per_cycle,31.51
-sawfly_bp,cell_area_um2,9284.57
+sawfly_bp,cell_area_um2,9151.24
 sawfly_bp,core_area_um2,165554
 sawfly_bp,die_area_um2,165887
 sawfly_bp,excepted_endpoints,13815
 sawfly_bp,exceptions,14
-sawfly_bp,hold_slack_ns,0.005159
+sawfly_bp,hold_slack_ns,0.003241
 sawfly_bp,max_delays_ns,0.714
 sawfly_bp,period_ns,0.714
-sawfly_bp,power_mw,663.534
+sawfly_bp,power_mw,662.765
 sawfly_bp,setup_slack_ns,0
-sawfly_bp,synth_cells,36072
+sawfly_bp,synth_cells,35888
 sawfly_bp,timed_endpoints,49319
-sawfly_bp,wire_length_um,1.38272e+06
+sawfly_bp,wire_length_um,1.38007e+06
 sawfly_bp_eco,bench_updates_per_cycle,31.51
 sawfly_bp_eco,cell_area_um2,9776.04
 sawfly_bp_eco,core_area_um2,165554

@@ -12,22 +12,23 @@ copies of one hardened engine.
 
 ![routed top](runs/sawfly_bp_layout.png)
 
-The picture shows the routed top of release 1.3 (R26): the eight engines with their
+The picture shows the routed top of release 1.3 (R27): the eight engines with their
 sixteen SRAM macros each (blue) and their cells (grey), and the top's
 registers (orange), buffers (red) and other logic (green) in the rings and
 channels.
 
 The head of this repository is release 1.3, which recovers logic power at
 the same clock, function and cycle timing as a new implementation of both
-levels from the RTL, without the ECO of release 1.2. Its release run (R26, commit `606814b`) ends in **SIGNOFF PASS** at both
-levels and passes every one of the project's own steps. Of its release bars
-(`signoff run ... --release`, each with its own `--out`), the engine's ends
-in SIGNOFF PASS and the top's has not been run yet. The
-signed-off releases are named by their commits:
+levels from the RTL, without the ECO of release 1.2. Its release run (R27,
+commit `9b0cd68`) is one `make signoff` from a clean checkout with `build/`
+empty: it ends in **SIGNOFF PASS** at both levels and passes every one of the
+project's own steps, and its release bars (`signoff run ... --release`, each
+with its own `--out`) end in SIGNOFF PASS at both levels. The signed-off
+releases are named by their commits:
 
 | release | signed-off commit | run | made as |
 |---|---|---|---|
-| 1.3 | `606814b` | R26 | a new implementation with power recovery (the top's release bar not yet run) |
+| 1.3 | `9b0cd68` | R27 | a new implementation with power recovery; R26 (`606814b`) signed off the same engine and an earlier top, before the APB register file's mend |
 | 1.2 | `daa456b` | R22 | an ECO on release 1.1's databases, which rounds the weight stage's result to nearest |
 | 1.1 | `a3c97a0` | R21 | a new implementation |
 | 1.0 | `894aa58` (documents up to `9a51a4c`) | R19 | the first implementation |
@@ -50,20 +51,21 @@ on both.
 Release 1.3 recovers logic power at the same clock, function, cycle timing and
 specification targets, as a new implementation of both levels. The baseline is
 release 1.2's function built with release 1.2's flow (R23), the recovery
-trials are in R24 and R25, and the release runs in R26.
+trials are in R24 and R25, the first release runs in R26, and the release run
+in R27.
 
-| figure | 1.2 (R22) | 1.3 target | 1.3 (R26) | state |
+| figure | 1.2 (R22) | 1.3 target | 1.3 (R27) | state |
 |---|---|---|---|---|
 | engine logic power on the workload (power less the macro group) | 13.42 mW | at most 12.08 mW | 11.70 mW (76.293 mW with the SRAMs) | met |
-| the top's own power (power less the engines' charges) | 64.15 mW | at most 57.7 mW | 53.19 mW | met |
-| block power on the workload | 688.15 mW | lower by both recoveries | 663.53 mW (8 x 76.293 + 53.19), 24.62 mW lower: 13.66 mW from the engines' charges and 10.96 mW from the top | met |
+| the top's own power (power less the engines' charges) | 64.15 mW | at most 57.7 mW | 52.42 mW | met |
+| block power on the workload | 688.15 mW | lower by both recoveries | 662.77 mW (8 x 76.293 + 52.42), 25.39 mW lower: 13.66 mW from the engines' charges and 11.73 mW from the top | met |
 | engine setup at SS, hold at FF, both modes | +28.4, +11.9 ps | at least +20, +10 ps | +20.9, +12.2 ps | met |
-| top hold at FF in sign-off | +1.8 ps | no worse | +5.2 ps (shift mode), +6.0 ps (function) | met |
-| flat timing: register and port setup, hold func and shift | +2.7; +10.1, +9.0 ps | no worse | +2.1; +5.7, +5.7 ps | missed (`signoff/pending`, with cause and attempts) |
+| top hold at FF in sign-off | +1.8 ps | no worse | +3.2 ps (shift mode), +5.4 ps (function) | met |
+| flat timing: register and port setup, hold func and shift | +2.7; +10.1, +9.0 ps | no worse | +8.9; +10.0, +9.0 ps | missed by 0.1 ps in function mode's hold (`signoff/pending`, with cause and attempts) |
 | throughput on the workload | 31.51 | unchanged | 31.51 | met |
-| cells, synthesized and routed | engine 21,955 and 29,832; top 35,820 and 75,481 | reported | engine 22,245 and 30,675; top 36,072 and 72,796 | reported |
-| every target of the specification | met | met | SIGNOFF PASS at both levels; the top's stream inputs meet setup with little to spare | met |
-| CI time | about 46 minutes | about 30 minutes | not yet measured: the last CI run took 2,273 s, 513 s of it in sign-off's function checks, which now run alongside the flow; the weight steps add about 2 minutes | open |
+| cells, synthesized and routed | engine 21,955 and 29,832; top 35,820 and 75,481 | reported | engine 22,245 and 30,675; top 35,888 and 69,502 | reported |
+| every target of the specification | met | met | SIGNOFF PASS at both levels, and the release bars pass; the top's stream inputs meet setup and hold with little to spare | met |
+| CI time | about 46 minutes | about 30 minutes | 1,834 s (30.6 minutes) for the landing of `0cbfa4b`; the steps added since (accesses in the APB reset, the row end case and flat timing's new cases) add about 4 minutes, not yet measured in CI | missed |
 
 The engine's clock gates (specification, Clock gates) and a skew bound of
 45 ps for its tree builder give the engine's figure. The top's recovery is in
@@ -140,29 +142,30 @@ run each step of the flow are named in `tools/README.rst`.
 
 Open:
 
-- release 1.3's release bar for the top (`signoff run ... --release`) has
-  not been run (the engine's passes, R26);
-- release 1.3's flat timing (+2.1 ps register and port setup, +5.7 ps hold in
-  both modes, R26) is worse than release 1.2's (+2.7, +10.1, +9.0 ps), against
-  the target of no worse: the ECO stage finds no room for more hold cells in
-  the full channels, and the `s_vox` landing registers' branch of the tree
-  is early at SS and late at FF against the port reference;
-- the top's setup on the stream inputs in sign-off is thin: across four
-  layouts that sign-off judged in R26 it ranged from -0.32 ps to met, and the flow reads these
-  inputs 1 to 3 ps better than sign-off, since it takes its port reference
-  from both corners at once;
+- release 1.3's flat timing gives +10.0 ps of hold in function mode (R27),
+  0.1 ps short of release 1.2's +10.1 ps, against the target of no worse,
+  since the ECO stage's routed hold repair stops at its 10 ps aim; its setup
+  (+8.9 ps) and shift mode hold (+9.0 ps) meet it;
+- the top's stream inputs meet setup and hold in sign-off with little to
+  spare: setup ranged from -0.32 ps to met across the four layouts that
+  sign-off judged in R26, hold is +3.2 ps in shift mode on `s_vox_tdata[112]`
+  (R27), and the flow reads these inputs 1 to 3 ps better than sign-off, since
+  it takes its port reference from both corners at once;
 - release 1.3's engine ends its global route 3 tracks over the adjusted
   capacity, with the router clean (`signoff/pending`), where release 1.2's
   ended at 0;
 - the top's clock gates were withdrawn because the tree builder left gated
   branches about 80 ps behind the ungated port registers (R24), worth about
   11 mW more;
-- the release 1.1 targets above that are missed, each with its cause;
-- the top's hold margin in sign-off is 5.2 ps (shift mode at FF, R26), up
-  from release 1.2's 1.8 ps;
-- the top's global route ends 482 tracks over its adjusted capacity in
-  release 1.3 (R26; 2,133 in release 1.2), although the router ends clean
-  (`signoff/pending`);
+- the release 1.1 targets above that are missed, each in `signoff/pending`
+  with its cause and release 1.3's figure (R27): the top's mean clock latency
+  (461.1 / 291.9 ps), its spread at FF and at the port registers, its hold
+  cells (7,729) and routed cells (69,502), and its hold margin of 5 ps in
+  sign-off (+3.2 ps in shift mode; R26 reached +5.2 ps); register and port
+  setup reaches +8.9 ps in flat timing, but sign-off gives no figure for it;
+- the top's global route ends 726 tracks over its adjusted capacity in
+  release 1.3 (R27; 482 in R26, 2,133 in release 1.2), although the router
+  ends clean (`signoff/pending`);
 - the engine's timing views carry no power, so the top charges each engine its
   sign-off figure (`signoff/sawfly_bp.common.toml`), which `make engine-charge`
   holds to the engine's own run;
@@ -188,10 +191,8 @@ Open:
   while the five lane mutants stay unproved, since the checker gives no answer
   at the top within 20 minutes and finds differences at the engine alone
   after a short reset, which the top never gives (`tb/README.rst`);
-- CI ran about 46 minutes with release 1.2's checks, against an aim of 30;
-  release 1.2's patch and ECO steps have left it, sign-off's function checks
-  run alongside the flow, and it prints each step's time; its new total is
-  not yet measured.
+- CI took 1,834 s for the landing of `0cbfa4b`, against an aim of 30
+  minutes, and the steps added since add about 4 minutes.
 
 Flat timing (`make flat-timing`) reads both levels' routed netlists with their
 parasitics and the top's constraints, whose port budgets it counts from the

@@ -21,17 +21,22 @@ define case_mutant
 		fi
 endef
 
+# a case of one bench run, written by checks/cases/SCRIPT.py
+# $(call one_case,TARGET,SCRIPT,RUN,OUT_DIR)
+define one_case
+.PHONY: $(1)-case $(1)-test $(1)-test-mutant
+$(1)-case:
+	$$(PYTHON) checks/cases/$(2).py $$(CASES_DIR)
+
+$(1)-test: $(1)-case
+	$$(PYTHON) tb/run_bench.py --jobs $$(THREADS) --out $(4)/bench "$(3)"
+	@echo "$(1)-test: PASS"
+endef
+
 # sinogram gaps
 SINO_GAPS := $(BUILD)/sino_gaps
 SINO_GAPS_RUN = +test=sino_gaps +cases=$(abspath $(CASES_DIR))
-
-.PHONY: sino-gaps-case sino-gaps-test sino-gaps-test-mutant
-sino-gaps-case:
-	$(PYTHON) checks/cases/sino_gaps.py $(CASES_DIR)
-
-sino-gaps-test: sino-gaps-case
-	$(PYTHON) tb/run_bench.py --jobs $(THREADS) --out $(SINO_GAPS)/bench "$(SINO_GAPS_RUN)"
-	@echo "sino-gaps-test: PASS"
+$(eval $(call one_case,sino-gaps,sino_gaps,$(SINO_GAPS_RUN),$(SINO_GAPS)))
 
 # the prefix registers shifting only while a beat waits at the head pass every locked case
 sino-gaps-test-mutant: sino-gaps-case
@@ -59,14 +64,7 @@ weight-steps-test-mutant: weight-steps-test
 # accesses set up in the stretched APB reset, each in the first cycle after presetn rises
 APB_RESET := $(BUILD)/apb_reset
 APB_RESET_RUN = +test=apb_reset_access +cases=$(abspath $(CASES_DIR))
-
-.PHONY: apb-reset-case apb-reset-test apb-reset-test-mutant
-apb-reset-case:
-	$(PYTHON) checks/cases/apb_reset_access.py $(CASES_DIR)
-
-apb-reset-test: apb-reset-case
-	$(PYTHON) tb/run_bench.py --jobs $(THREADS) --out $(APB_RESET)/bench "$(APB_RESET_RUN)"
-	@echo "apb-reset-test: PASS"
+$(eval $(call one_case,apb-reset,apb_reset_access,$(APB_RESET_RUN),$(APB_RESET)))
 
 # read data and pslverr cleared in every reset cycle and loaded only in a setup cycle out of reset pass
 # every locked case. The mutant must fail the bench's read data or pslverr check, not only its check of
@@ -78,14 +76,7 @@ apb-reset-test-mutant: apb-reset-test
 # boundaries that cross the far end of every engine's row, whose last samples are loud
 ROW_END := $(BUILD)/row_end
 ROW_END_RUN = +test=row_end +cases=$(abspath $(CASES_DIR))
-
-.PHONY: row-end-case row-end-test row-end-test-mutant
-row-end-case:
-	$(PYTHON) checks/cases/row_end.py $(CASES_DIR)
-
-row-end-test: row-end-case
-	$(PYTHON) tb/run_bench.py --jobs $(THREADS) --out $(ROW_END)/bench "$(ROW_END_RUN)"
-	@echo "row-end-test: PASS"
+$(eval $(call one_case,row-end,row_end,$(ROW_END_RUN),$(ROW_END)))
 
 # group_high loaded only while no group completes keeps a stale clamp flag for every group that
 # completes in its first cycle, and no locked case takes engine 4 beyond the end of its row. The

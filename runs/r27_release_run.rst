@@ -123,9 +123,10 @@ the engine in 520 s and the top in 3,549 s::
 Not run or not checked
 ----------------------
 
-- The full ``.ci/run`` was not run here. Its new steps were run one by one:
-  ``make apb-reset-test-mutant``, ``make row-end-test-mutant``,
-  ``make flat-timing-test`` and ``make test``.
+- ``.ci/run`` ran after the release bars from a clean clone of ``bc630f4``
+  (this record's commit) with an empty ``HOME``: 39 of 39 steps passed in
+  1,940 s. The make template of ``6bd82e1``, which came after it, was checked
+  by running the three single-run cases' mutant targets.
 - The row end case was added after this run and is not part of sign-off's
   bench, so sign-off's mutant check still lists mutant 113 as a survivor.
 - The DRC deck ran on 344 of the top's 1,716 windows and 36 of the engine's

@@ -65,7 +65,7 @@ in R27.
 | throughput on the workload | 31.51 | unchanged | 31.51 | met |
 | cells, synthesized and routed | engine 21,955 and 29,832; top 35,820 and 75,481 | reported | engine 22,245 and 30,675; top 35,888 and 69,502 | reported |
 | every target of the specification | met | met | SIGNOFF PASS at both levels, and the release bars pass; the top's stream inputs meet setup and hold with little to spare | met |
-| CI time | about 46 minutes | about 30 minutes | 1,834 s (30.6 minutes) for the landing of `0cbfa4b`; the steps added since (accesses in the APB reset, the row end case and flat timing's new cases) add about 4 minutes, not yet measured in CI | missed |
+| CI time | about 46 minutes | about 30 minutes | 1,940 s (32.3 minutes): `.ci/run` from a clean clone of `bc630f4` with an empty `HOME` on this machine, 39 of 39 steps passed (1,834 s for the landing of `0cbfa4b`, before the steps for the APB reset, the row end case and flat timing's new cases) | missed |
 
 The engine's clock gates (specification, Clock gates) and a skew bound of
 45 ps for its tree builder give the engine's figure. The top's recovery is in
@@ -191,8 +191,8 @@ Open:
   while the five lane mutants stay unproved, since the checker gives no answer
   at the top within 20 minutes and finds differences at the engine alone
   after a short reset, which the top never gives (`tb/README.rst`);
-- CI took 1,834 s for the landing of `0cbfa4b`, against an aim of 30
-  minutes, and the steps added since add about 4 minutes.
+- CI takes about 32 minutes (1,940 s for `bc630f4` on this machine),
+  against an aim of 30.
 
 Flat timing (`make flat-timing`) reads both levels' routed netlists with their
 parasitics and the top's constraints, whose port budgets it counts from the

@@ -7,11 +7,12 @@ four copies of the top. Ports, registers and the behaviour seen at them are
 given in the Sawfly-BP interface manual, and the arithmetic, clocking and
 floorplan in the Sawfly-BP specification.
 
-The last signed-off release is 1.3, a new implementation of both levels with
-release 1.2's function at lower power, described under Release 1.3. One
-``make signoff`` from a clean checkout of its commit ends in SIGNOFF PASS at
-both levels (run record R27). The figures below come from R27 unless another
-run is named. The open items are listed at the end.
+The last signed-off release is 1.3, a new implementation of both levels at
+lower power, with release 1.2's function except for the one difference at the
+APB port given under Release 1.3. One ``make signoff`` from a clean checkout of
+its commit ends in SIGNOFF PASS at both levels (run record R27). The figures
+below come from R27 unless another run is named. The open items are listed at
+the end.
 
 Hand-off views
 --------------
@@ -483,10 +484,12 @@ with the names of the table under Hand-off views, and
 Release 1.3
 -----------
 
-Release 1.3 is a new implementation of both levels with release 1.2's
-function, ports, pins, pin order and outlines. Its release run is R27 (commit
-``9b0cd68``), which signs off both levels, and the release bars of both
-levels pass. The engine carries 14 more clock gates, and the top carries
+Release 1.3 is a new implementation of both levels with release 1.2's ports,
+pins, pin order and outlines. One difference is seen at the ports: an APB
+access set up during the APB reset returns its register's read data and
+``apb_pslverr``; release 1.2 returned 0 without an error. The release run is
+R27 (commit ``9b0cd68``), which signs off both levels, and the release bars of
+both levels pass. The engine carries 14 more clock gates, and the top carries
 planned repeaters on the pass-through. Figures on the workload and at the
 corners:
 

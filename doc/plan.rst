@@ -2194,7 +2194,9 @@ it. The outline is fixed with it:
      - 516.588 x 321.120 um
      - engines and 12 um channels, as above
 
-One RTL change has been made since the freeze. The routed top's whole sign-off
+Four RTL changes have been made since the freeze: the stream input buffers,
+the weight stage's rounding, the engine's clock gates and the APB register
+file's loading in reset, each described below. The routed top's whole sign-off
 run (R12, third run) missed setup at SS on 44 input paths from ``s_vox`` into
 the skid buffer, whose head enables ``s_vox_tvalid`` and the pop controller's
 take both reached. The stream input buffers were rebuilt as described in
@@ -2210,9 +2212,9 @@ and both levels are implemented anew from them.
 
 Release 1.3 adds clock gates to the engine (see Clock gates) to cut its logic
 power on the workload, the sign-off power less the macros' fixed figure, from
-13.42 mW (R22) by at least 10%, to at most 12.08 mW. The cycle behaviour at
-every port is unchanged, and the testbench, the cases and the reference model
-are those of release 1.2. Each gate's reason is the power that R22's
+13.42 mW (R22) by at least 10%, to at most 12.08 mW. The clock gates leave
+the cycle behaviour at every port, the testbench, the cases and the reference
+model as they were in release 1.2. Each gate's reason is the power that R22's
 sign-off gives to the registers it clocks:
 
 .. list-table::
@@ -2239,3 +2241,10 @@ sign-off gives to the registers it clocks:
    * - ``read_data``
      - 128, loaded on about 78% of the cycles
      - 0.26 mW
+
+Release 1.3 also changes the APB register file, which now loads read data and
+``apb_pslverr`` in each cycle of the APB reset in which an access is set up,
+so that access returns its register's read data and error where release 1.2
+returned 0 without an error (R27). The reference model's APB decode changes
+with it, the bench gains a case for such accesses (``make apb-reset-test``),
+and the locked cases and their expected outputs are unchanged.

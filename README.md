@@ -17,14 +17,16 @@ sixteen SRAM macros each (blue) and their cells (grey), and the top's
 registers (orange), buffers (red) and other logic (green) in the rings and
 channels.
 
-The head of this repository is release 1.3, which recovers logic power at
-the same clock, function and cycle timing as a new implementation of both
-levels from the RTL, without the ECO of release 1.2. Its release run (R27,
-commit `9b0cd68`) is one `make signoff` from a clean checkout with `build/`
-empty: it ends in **SIGNOFF PASS** at both levels and passes every one of the
-project's own steps, and its release bars (`signoff run ... --release`, each
-with its own `--out`) end in SIGNOFF PASS at both levels. The signed-off
-releases are named by their commits:
+The head of this repository is release 1.3, which recovers logic power at the
+same clock and cycle timing as a new implementation of both levels from the
+RTL, without the ECO of release 1.2. Its function is release 1.2's except at
+the APB port: an access set up during the APB reset returns its register's read
+data and `apb_pslverr`, where release 1.2 returned 0 without an error. Its
+release run (R27, commit `9b0cd68`) is one `make signoff` from a clean checkout
+with `build/` empty: it ends in **SIGNOFF PASS** at both levels and passes
+every one of the project's own steps, and its release bars
+(`signoff run ... --release`, each with its own `--out`) end in SIGNOFF PASS at
+both levels. The signed-off releases are named by their commits:
 
 | release | signed-off commit | run | made as |
 |---|---|---|---|
@@ -48,8 +50,9 @@ on both.
 
 ### Release 1.3 targets
 
-Release 1.3 recovers logic power at the same clock, function, cycle timing and
-specification targets, as a new implementation of both levels. The baseline is
+Release 1.3 recovers logic power at the same clock, cycle timing and
+specification targets, as a new implementation of both levels, with release
+1.2's function except at the APB port (see the opening). The baseline is
 release 1.2's function built with release 1.2's flow (R23), the recovery
 trials are in R24 and R25, the first release runs in R26, and the release run
 in R27.
